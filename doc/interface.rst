@@ -19,7 +19,7 @@ Parameters
 ========== ========= =========================================================
 Parameter  Default   Meaning
 ========== ========= =========================================================
-LANES      3         Number of decode lanes, 3 to 6. Only throughput depends
+LANES      5         Number of decode lanes, 3 to 6. Only throughput depends
                      on it.
 RING_BASE  16'h4000  The node answers messages with ``addr[15:12]`` equal to
                      ``RING_BASE[15:12]`` (a 4 KiB window).
@@ -470,16 +470,14 @@ Throughput
 A lane loads a tile of L payload words into its coded-tile memory at one word
 per cycle and then decodes one symbol and one photosite per cycle, so it
 needs about L + S cycles for a tile of S symbols. With every coefficient
-coded (S = 1024) N lanes supply N x 1024 / (L + 1024) photosites per cycle.
-The default of three lanes gives 2.7 at L = 150 and 2.4 at L = 256; five
-lanes give 4.4 and 4.0. The coded stream delivers a tile in L + 1 cycles,
-which is at least four photosites per cycle up to L = 255. The preview stream
-carries one beat, four pixels, per cycle, so it binds only with five or more
-lanes and payloads up to about 230 words. The sustained workload, whose
-payload lengths are given with its test case, must reach at least
-0.95 x min(4, N x 1024 / (L + 1024)) pixels per cycle, measured from the first
-to the last output beat: 2.50 for three lanes at its mean payload of 144.2
-words, and 3.8 for five.
+coded (S = 1024) N lanes supply N x 1024 / (L + 1024) photosites per cycle,
+so the default five lanes give 4.4 at L = 150 and 4.0 at L = 256. The coded
+stream delivers a tile in L + 1 cycles, which is at least four photosites per
+cycle up to L = 255. The preview stream carries one beat, four pixels, per
+cycle, and this limit binds for payloads up to about 230 words. The sustained
+workload, whose payload lengths are given with its test case, must reach at
+least 3.8 pixels per cycle with five lanes, measured from the first to the
+last output beat. With N lanes the goal is 0.95 x min(4, N x 1024 / (L + 1024)).
 
 Test cases
 ----------

@@ -67,33 +67,42 @@ photosites per cycle: 4.4 at L = 150 and 4.0 at L = 256. In general N lanes supp
 N x 1024 / (L + 1024). The preview limit of four pixels per cycle
 therefore binds for payloads up to about 230 words. The stream delivers a tile in L + 1 cycles. Three
 lanes still give about 2.5 photosites per cycle at L = 200, above the 2.02 that 8192 x 4320 at 60
-frames per second needs at 1.05 GHz. The goal of at least 3.8 pixels per cycle, 95% of the preview limit, holds
-for five lanes. With N lanes it is derived again as 0.95 x min(4, N x 1024 / (L + 1024)), which is
-2.50 for three lanes at the workload's mean payload of 144.2 words. The testbench's sustained
-workload measures it and states its mean payload length.
+frames per second needs at 1.05 GHz. The goal of at least 3.8 pixels per cycle is 95% of the preview limit and holds
+for five lanes. With N lanes it would be derived again as 0.95 x min(4, N x 1024 / (L + 1024)). The
+testbench's sustained workload measures it and states its mean payload length.
 
 Lane count
 ----------
 
-The lane count is the top-level parameter ``LANES`` (3 to 6). It was set after the first synthesis of
-the whole design to come nearest the planned 78,000 cells:
+The lane count is the top-level parameter ``LANES`` (3 to 6, default 5). The first synthesis of the
+whole design gave:
 
 .. list-table::
    :header-rows: 1
 
    * - ``LANES``
      - Cells after synthesis
+     - Photosites per cycle at L = 144
+     - SRAMs
    * - 3
      - 80,507
+     - 2.6
+     - 14
    * - 4
      - 95,522
+     - 3.5
+     - 16
    * - 5
      - 113,870
+     - 4.4
+     - 18
 
-A lane came out at about 15,000 cells, against the 12,500 planned, and the demosaic, reorder buffer
-and register set are each about twice their estimates. Three lanes still carry an 8192 x 4320 stream
-at 60 frames per second, but they leave 14 SRAMs (19,598.9 um2) instead of 18 and a sustained preview
-rate of about 2.6 pixels per cycle instead of 4.
+A lane came out at about 15,000 cells against the 12,500 planned, and the demosaic, reorder buffer and
+register set are each about twice their estimates. Three lanes come nearest the planned 78,000 cells,
+but they miss the specification's throughput goal of 3.8 pixels per cycle and its 18 SRAMs (21,471 um2
+of macros). Five lanes meet both and stay inside the specification's planned size of 156,000 cells, so
+``LANES`` stays at 5. The packers hold two words a lane (``CREDITS`` = 2), which the bank model showed
+loses nothing with a round trip of up to five cycles and 0.3% at nine.
 
 Reorder bank budget
 -------------------
@@ -139,7 +148,7 @@ Memories
      - 2,793.0 each
      - demosaic only
 
-With the three lanes that synthesis chose (see Lane count) the macros take 19,598.9 um2, and with five they would take 21,471.9 um2. Every macro sits behind a wrapper (``rvd_sram_*``,
+With five lanes the macros take 21,471.9 um2. Every macro sits behind a wrapper (``rvd_sram_*``,
 ``rvd_regfile_64x64``) that registers clock enable, write enable, address and write data. The kit has
 only a typical timing view of these macros, so their timing is derated by 10% and every figure that
 rests on them is an estimate.

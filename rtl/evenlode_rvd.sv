@@ -1,5 +1,5 @@
 module evenlode_rvd #(
-  parameter int LANES = 3,
+  parameter int LANES = 5,
   parameter logic [15:0] RING_BASE = 16'h4000
 ) (
   input  logic         clk,
@@ -30,7 +30,7 @@ module evenlode_rvd #(
   output logic [15:0]  scan_out
 );
 
-  localparam int CREDITS = 4;
+  localparam int CREDITS = 2;
 
   // core reset
   logic       core_sync_n;
