@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] util.tcl]
+
+open_stage 2_floorplan
+set block [ord::get_db_block]
+
+# region guides as a seeded start, so that the placer may still move any cell
+# a region left in the database would fence out every cell outside its group
+expr {srand(1)}
+set seeded 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  set boxes [$region getBoundaries]
+  set total 0.0
+  foreach box $boxes {
+    set total [expr {$total + double([$box dx]) * [$box dy]}]
+  }
+  foreach inst [$group getInsts] {
+    set pick [expr {rand() * $total}]
+    foreach box $boxes {
+      set pick [expr {$pick - double([$box dx]) * [$box dy]}]
+      if {$pick <= 0} {
+        break
+      }
+    }
+    $inst setLocation [expr {[$box xMin] + int(rand() * [$box dx])}] [expr {[$box yMin] + int(rand() * [$box dy])}]
+    $inst setPlacementStatus PLACED
+    $group removeInst $inst
+    incr seeded
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+report_figure place_seeded_cells $seeded
+
+# global placement, ideal clocks
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+
+# electrical repair and legal placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# reports at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/3_place_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
+report_design_area
+report_figure place_worst_slack_ns [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]]
+report_figure place_tns_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
+
+# utilization less the keep-out
+set core [$block getCoreArea]
+set used 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$master isBlock]} {
+    incr cells
+  }
+}
+lassign $keepout_size keepout_width keepout_height
+set free [expr {[um [$core dx]] * [um [$core dy]] - $keepout_width * $keepout_height}]
+report_figure place_cells $cells
+report_figure place_utilization_pct [format %.2f [expr {100.0 * $used / $free}]]
+
+save_stage 3_place
