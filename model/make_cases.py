@@ -381,7 +381,69 @@ def commit_case():
     return case
 
 
-BUILDERS = [workload_case, random_case, long_symbols_case, errors_case, geometry_case, commit_case]
+
+# reset cases: the bench applies the resets, these give the frames around them
+
+def plain_frames(case, scene_seed, cols, rows, phase, matrices, frames, qshift=1):
+    for frame in range(frames):
+        scene = Scene(scene_seed + frame, phase, texture=80.0, noise=6.0)
+        frame_packets(case, scene, cols, rows, qshift, matrices, phase)
+
+
+def core_reset_case():
+    case = Case("core_reset")
+    matrices = [ramp_matrix(2, 8), ramp_matrix(3, 6)]
+    case.program(3, 2, 1, matrices)
+    case.flush()
+    plain_frames(case, 300, 3, 2, 1, matrices, 6)
+    case.status_reads()
+    return case
+
+
+def ring_reset_case():
+    case = Case("ring_reset")
+    matrices = [ramp_matrix(1, 10), ramp_matrix(2, 7)]
+    case.program(4, 2, 2, matrices)
+    case.flush()
+    plain_frames(case, 400, 4, 2, 2, matrices, 3)
+    case.status_reads()
+    return case
+
+
+def reset_sweep_case():
+    case = Case("reset_sweep")
+    rng = random.Random(57)
+    configs = [(2, 1, 1, [ramp_matrix(2, 5), ramp_matrix(4, 3)]),
+               (1, 2, 2, [[rng.randint(1, 30) for _ in range(64)], [rng.randint(1, 30) for _ in range(64)]])]
+    # idle commits: programmed and committed between frames
+    for segment in range(18):
+        cols, rows, phase, matrices = configs[segment % 2]
+        case.program(cols, rows, phase, matrices)
+        if segment == 0:
+            case.flush()
+        plain_frames(case, 500 + 7 * segment, cols, rows, phase, matrices, 1)
+        case.status_reads()
+    # pending commits: the next settings are written and committed after the first tile of a frame
+    for segment in range(18, 22):
+        cols, rows, phase, matrices = configs[(segment - 1) % 2]
+        scene = Scene(500 + 7 * segment, phase, texture=80.0, noise=6.0)
+        payload = pack_symbols(tile_symbols(scene.tile(0, 0), 1, matrices, phase))
+        case.packet(header_beats(payload, 0, 0, 1))
+        cols, rows, phase, matrices = configs[segment % 2]
+        case.program(cols, rows, phase, matrices)
+        old = configs[(segment - 1) % 2]
+        for r in range(old[1]):
+            for c in range(old[0]):
+                if (c, r) != (0, 0):
+                    payload = pack_symbols(tile_symbols(scene.tile(c, r), 1, old[3], old[2]))
+                    case.packet(header_beats(payload, c, r, 1))
+        plain_frames(case, 900 + 7 * segment, cols, rows, phase, matrices, 1)
+        case.status_reads()
+    return case
+
+
+BUILDERS = [workload_case, random_case, long_symbols_case, errors_case, geometry_case, commit_case,
+            core_reset_case, ring_reset_case, reset_sweep_case]
 
 
 # files
