@@ -517,11 +517,12 @@ Case                    Content
                         ``summary.txt`` gives the payload lengths.
 ``random``              5 x 3 tiles, random phase, matrices, qshift and content, mixed
                         symbol lengths and levels that saturate.
-``long_symbols``        4 x 2 tiles of back-to-back 48-bit symbols and mixes of 48, 15, 42
-                        and 26-bit symbols.
+``long_symbols``        4 x 3 tiles: back-to-back 48-bit symbols, mixes of 48, 15, 42
+                        and 26-bit symbols, and a row of full-scale tiles whose levels
+                        saturate and drive the IDCT sums towards their bounds.
 ``errors``              2 x 2 frames, one error case per frame, each followed by status
                         reads and an idle commit.
-``geometry``            Frames of 1 x 1, 2 x 1, 1 x 3 and 128 x 1 tiles in phases 0 to 3,
+``geometry``            Frames of 1 x 1, 2 x 1, 1 x 3 and 128 x 2 tiles in phases 0 to 3,
                         committed between frames.
 ``commit``              A commit in mid-frame under traffic, and writes during a transfer.
 ======================= ===================================================================

@@ -97,9 +97,11 @@ module rvd_active_regs (
   end
 
   // handshake rules
-  echo_needs_request: assert property (@(posedge clk)
-    (!echo && !request_sync) |=> !echo);
-  load_only_on_request: assert property (@(posedge clk)
-    load |-> (request_sync && armed && !echo));
+  // The first check needs the reset released at the edge before, and the second is taken two
+  // edges after its attempt starts, so neither sees the state from before the first reset.
+  echo_needs_request: assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1)
+    $past(rst_n_i) && !echo && !request_sync |=> !echo);
+  load_only_on_request: assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1)
+    ##2 (load -> (request_sync && armed && ~echo)));
 
 endmodule

@@ -76,10 +76,10 @@ module rvd_axis_out #(
     end
   end
 
-  // the sequencer reserves an entry for every beat it starts
-  property no_overflow;
-    @(posedge clk) disable iff (!rst_n_i) push |-> (32'(count) < DEPTH || pop);
-  endproperty
-  assert property (no_overflow);
+  // The sequencer reserves an entry for every beat it starts.
+  // A check is taken two edges after its attempt starts and is dropped if the reset is seen
+  // meanwhile, so the state from before the reset has first reached this unit is never checked.
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1)
+    ##2 (push -> (32'(count) < DEPTH || pop)));
 
 endmodule

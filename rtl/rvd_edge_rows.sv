@@ -71,10 +71,10 @@ module rvd_edge_rows (
     end
   end
 
-  // the sequencer keeps reads off the cycle in which a word is written
-  property read_or_write;
-    @(posedge clk) disable iff (!rst_n_i) !(rd_req && write);
-  endproperty
-  assert property (read_or_write);
+  // The sequencer keeps reads off the cycle in which a word is written.
+  // A check is taken two edges after its attempt starts and is dropped if the reset is seen
+  // meanwhile, so the state from before the reset has first reached this unit is never checked.
+  read_or_write: assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1)
+    ##2 ({rd_req, write} != 2'b11));
 
 endmodule

@@ -41,8 +41,14 @@ module rvd_packer #(
 
   // fill side
   always_ff @(posedge clk) begin
+    for (int entry = 0; entry < CREDITS; entry++) begin
+      for (int column = 0; column < 8; column++) begin
+        if (sample_valid && 32'(fill) == entry && 32'(sample_column) == column) begin
+          buffer_data[entry][16*column +: 16] <= sample_data;
+        end
+      end
+    end
     if (sample_valid) begin
-      buffer_data[fill][16*sample_column +: 16] <= sample_data;
       if (sample_column == 3'd0) begin
         buffer_slot[fill]      <= sample_slot;
         buffer_plane[fill]     <= sample_plane;
@@ -101,10 +107,10 @@ module rvd_packer #(
   assign word_addr  = {buffer_slot[drain], buffer_row_block[drain]};
   assign word_last  = (buffer_plane[drain] == 2'd3) && (buffer_row_block[drain] == 5'b11111);
 
-  // the lane holds a credit for every word it starts, so a sample never lands in a full buffer
-  property no_overflow;
-    @(posedge clk) disable iff (!rst_n_i) sample_valid |-> !buffer_full[fill];
-  endproperty
-  assert property (no_overflow);
+  // The lane holds a credit for every word it starts, so a sample never lands in a full buffer.
+  // A check is taken two edges after its attempt starts and is dropped if the reset is seen
+  // meanwhile, so the state from before the reset has first reached this unit is never checked.
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1)
+    ##2 (sample_valid -> ~buffer_full[fill]));
 
 endmodule

@@ -110,9 +110,9 @@ module rvd_reorder_pair
     end
   end
 
-  property one_read_per_pair;
-    @(posedge clk) disable iff (!rst_n_i) !(rd_req[0] && rd_req[1]);
-  endproperty
-  assert property (one_read_per_pair);
+  // A check is taken two edges after its attempt starts and is dropped if the reset is seen
+  // meanwhile, so the state from before the reset has first reached this unit is never checked.
+  one_read_per_pair: assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1)
+    ##2 (rd_req != 2'b11));
 
 endmodule

@@ -95,11 +95,13 @@ module rvd_shadow_regs (
   end
 
   // handshake rules
-  shadow_stable: assert property (@(posedge ring_clk)
-    in_flight |=> $stable({cols_m1, rows_m1, bayer_phase, qmat}));
-  request_held: assert property (@(posedge ring_clk)
-    (request && !echo_sync) |=> request);
-  request_waits: assert property (@(posedge ring_clk)
-    (!request && echo_sync) |=> !request);
+  // Checks also need the reset released at the edge before, so that the state from before the
+  // reset has first reached this unit is never checked.
+  shadow_stable: assert property (@(posedge ring_clk) disable iff (rst_n_i !== 1'b1)
+    $past(rst_n_i) && in_flight |=> $stable({cols_m1, rows_m1, bayer_phase, qmat}));
+  request_held: assert property (@(posedge ring_clk) disable iff (rst_n_i !== 1'b1)
+    $past(rst_n_i) && request && !echo_sync |=> request);
+  request_waits: assert property (@(posedge ring_clk) disable iff (rst_n_i !== 1'b1)
+    $past(rst_n_i) && !request && echo_sync |=> !request);
 
 endmodule

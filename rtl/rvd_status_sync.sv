@@ -88,7 +88,9 @@ module rvd_status_sync (
   assign ring_dropped_count = snapshot[55:40];
   assign ring_empty_count = snapshot[71:56];
 
-  hold_stable: assert property (@(posedge clk)
-    request |=> $stable(hold));
+  // Checks also need the reset released at the edge before, so that the state from before the
+  // reset has first reached this unit is never checked.
+  hold_stable: assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1)
+    $past(rst_n_i) && request |=> $stable(hold));
 
 endmodule

@@ -188,11 +188,10 @@ module rvd_vld (
 
   assign held_bits = 17'({arrived, 6'd0}) - 17'(bit_pointer);
 
-  always_ff @(posedge clk) begin
-    if (rst_n_i && advance && arrived != words) begin
-      assert (held_bits >= 17'sd49);
-    end
-  end
+  // A check is taken two edges after its attempt starts and is dropped if the reset is seen
+  // meanwhile, so the state from before the reset has first reached this unit is never checked.
+  enough_bits: assert property (@(posedge clk) disable iff (rst_n_i !== 1'b1)
+    ##2 ((advance && arrived != words) -> held_bits >= 17'sd49));
 
   // symbol stage
   logic               symbol_valid;
@@ -227,7 +226,9 @@ module rvd_vld (
   logic signed [31:0] long_level;
 
   assign symbol_header   = symbol_bits[47:44];
-  assign symbol_past_end = symbol_remaining[15]
+  // Fewer bits than the shortest symbol are past the end whatever the header is. Decide that
+  // case without the header, because its bits then come from words that were never loaded.
+  assign symbol_past_end = symbol_remaining[15] || symbol_remaining[14:2] == 13'd0
                            || (symbol_remaining[14:6] == 9'd0 && symbol_remaining[5:0] < symbol_length(symbol_header));
   assign symbol_run      = symbol_header > 4'd10 ? symbol_bits[43:38] : 6'd0;
   assign short_level     = symbol_bits[43:28];
