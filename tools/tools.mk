@@ -1,0 +1,29 @@
+# thread count of every tool run
+THREADS ?= 8
+
+# synthesis
+SYNTH ?= gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1)
+SYNTH_RUN = TMPDIR=/tmp $(SYNTH) $(SYNTH_SCRIPT) threads=$(THREADS) effort=$(SYNTH_EFFORT)
+SYNTH_REF = TMPDIR=/tmp $(SYNTH) ref --threads $(THREADS) --ignore-assertions
+
+# place and route, with OpenROAD's command line
+PNR ?= laypnr -exit -no_init -no_splash -threads $(THREADS)
+PNR_VERSION = $(shell laypnr -version 2>&1)
+
+# open layout tools: reports, checks and pictures
+OPENROAD ?= openroad -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD_GUI ?= openroad -exit -no_init -no_splash -gui
+KLAYOUT ?= klayout
+
+# simulation
+SIM ?= poppy
+SIM_VERSION = $(shell $(SIM) --version 2>&1)
+SIM_RUN = $(SIM) sim --threads $(THREADS)
+
+# equivalence
+EQUIV ?= eqcheck
+EQUIV_VERSION = $(shell $(EQUIV) --version 2>&1)
+EQUIV_BUDGET_S ?= 3600
