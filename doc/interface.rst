@@ -437,9 +437,11 @@ handles a message presented at that edge. ``s_axis_tready`` rises one cycle
 later at the earliest, and only after the load that ends a core reset.
 
 A commit transfer that is in flight during a core reset still completes. The
-core's echo falls with the reset, and a request that is still high is served
-after the reset together with the core's own reload request. Either way the
-active set is loaded from the unchanged shadow set.
+core's echo is not reset: it keeps following the synchronized request, and a
+request that the core has not yet answered is echoed without a load, during the
+reset or after it. The core's own reload request then starts a second transfer,
+which loads the active set from the unchanged shadow set. A ring read of CTRL
+during a core reset therefore shows the transfer finishing.
 
 Requests that meet
 ------------------

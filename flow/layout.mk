@@ -45,7 +45,8 @@ endef
 $(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,flow/floorplan.tcl flow/$(LAYOUT_DESIGN)/floorplan.tcl,$(LAYOUT_NETLIST)))
 $(eval $(call layout_stage,2_2_scan_swap,flow/scan_swap.tcl,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_1_floorplan.odb))
 $(eval $(call layout_stage,2_floorplan,flow/pdn.tcl,flow/pdn.tcl,$(LAYOUT_DIR)/2_2_scan_swap.odb))
-$(eval $(call layout_stage,3_place,flow/place.tcl,flow/place.tcl,$(LAYOUT_DIR)/2_floorplan.odb))
+$(eval $(call layout_stage,3_1_global_place,flow/global_place.tcl,flow/global_place.tcl,$(LAYOUT_DIR)/2_floorplan.odb))
+$(eval $(call layout_stage,3_place,flow/place.tcl,flow/place.tcl,$(LAYOUT_DIR)/3_2_scan_stitch.odb))
 $(eval $(call layout_stage,3_groute,flow/groute.tcl,flow/groute.tcl,$(LAYOUT_DIR)/3_place.odb))
 
 $(eval $(call layout_inputs,check_floorplan,scripts/check_floorplan.tcl flow/$(LAYOUT_DESIGN)/setup.tcl $(LAYOUT_TECH_LEF) $(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/3_place.def))

@@ -1,0 +1,60 @@
+# continuous integration and the full sign-off run
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/evenlode_rvd.toml
+SIGNOFF_OUT = build/signoff
+CHECK = scripts/ci_step.sh
+FINAL_FIGURES = $(LAYOUT_DIR)/reports/6_final.figures
+
+.PHONY: ci ci-all ci-function ci-placed ci-early ci-routed signoff signoff-run own-checks model-check
+
+ci: tech
+	$(MAKE) -j3 ci-all
+
+ci-all: ci-function ci-early ci-routed
+
+model-check:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
+
+# specification, testbench and mutants
+ci-function: model-check
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci-function
+
+# the flow at full size through detailed routing
+ci-placed:
+	$(MAKE) synth
+	$(CHECK) check-vt $(MAKE) check-vt
+	$(MAKE) place
+	$(CHECK) check-floorplan $(MAKE) check-floorplan
+
+ci-early: ci-placed
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def -j 2 --out $(SIGNOFF_OUT)/ci-early
+
+ci-routed: ci-placed
+	$(MAKE) final
+	$(CHECK) slack python3 scripts/check_slack.py $(FINAL_FIGURES) 6_final 6_eco_before
+	$(MAKE) scan-netlist SCAN_STAGE=6_final
+	$(CHECK) eqcheck $(MAKE) eqcheck NETLIST=build/scan/6_final.v
+
+# own checks on the final layout, each listed in signoff/pending when it misses
+own-checks: final gds
+	$(CHECK) slack python3 scripts/check_slack.py $(FINAL_FIGURES) 6_final 6_eco_before
+	$(CHECK) check-vt $(MAKE) check-vt VT_NETLIST=build/scan/6_final.v
+	$(CHECK) check-floorplan $(MAKE) check-floorplan
+	$(CHECK) check-layers $(MAKE) check-layers
+	$(CHECK) check-straps $(MAKE) check-straps
+	$(CHECK) check-keepout $(MAKE) check-keepout
+	$(CHECK) check-clock $(MAKE) check-clock
+	$(CHECK) scan-shift $(MAKE) scan-shift-sim SCAN_STAGE=6_final
+	$(CHECK) reset-x $(MAKE) reset-x-sim
+	$(CHECK) eqcheck $(MAKE) eqcheck NETLIST=build/scan/6_final.v
+
+# every level from a clean checkout to GDS, then the whole sign-off and the own checks
+signoff: tech
+	$(MAKE) final gds scan-netlist SCAN_STAGE=6_final
+	$(MAKE) own-checks
+	$(MAKE) signoff-run
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4

@@ -1,0 +1,105 @@
+include = "signoff/evenlode_rvd.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/evenlode_rvd.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+# seven-layer technology, derived from the kit at build time
+[platform]
+lef = [
+  "build/tech/asap7_tech_7m.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# corners, extracted with the seven-layer rules
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/tech/rcx_patterns_7m.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/tech/rcx_patterns_7m.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/tech/rcx_patterns_7m.rules"
+
+# memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# board side of every port, as the constraints set it
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# shift mode keeps the functional port budgets; scan ports leave 40% of the shift period
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
+
+[power]
+mode = "func"
+workload = "test=workload"
