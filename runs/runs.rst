@@ -1,0 +1,36 @@
+Runs
+====
+
+One row a run that decided something; each has its record beside this table. Slack is setup at the
+SS corner, hold at the FF corner; ``-`` means not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01 trial synthesis
+     - 5cc4009
+     - synthesis
+     - -46 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R02 first placement
+     - 181cb84
+     - global route
+     - +17
+     - 0
+     - -
+     - 131 tracks
+     - -
+     - 18,623
