@@ -53,8 +53,11 @@ own-checks: final gds
 # every level from a clean checkout to GDS, then the whole sign-off and the own checks
 signoff: tech
 	$(MAKE) final gds scan-netlist SCAN_STAGE=6_final
+	python3 scripts/write_power_sources.py $(LAYOUT_DIR)/feed_points.tsv build/power_sources.toml
+	cmp signoff/power_sources.toml build/power_sources.toml || \
+	  { echo "signoff/power_sources.toml is out of date: copy build/power_sources.toml"; exit 1; }
 	$(MAKE) own-checks
 	$(MAKE) signoff-run
 
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4

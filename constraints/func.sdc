@@ -86,6 +86,9 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
 if {[info exists ::scan_en_free] && $::scan_en_free} {
     set_input_delay {*}$core -max [expr {0.4 * $core_period}] [get_ports scan_en]
     set_input_delay {*}$core -min 0 [get_ports scan_en]
+    # scan_en switches only with the clocks at the 10 ns shift rate, so the flow bounds it
+    # by that period and keeps its hold check; sign-off holds it by case analysis instead
+    set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # resets

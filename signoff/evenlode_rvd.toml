@@ -1,11 +1,14 @@
-include = "signoff/evenlode_rvd.limits.toml"
+include = ["signoff/evenlode_rvd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/evenlode_rvd.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # seven-layer technology, derived from the kit at build time
 [platform]
