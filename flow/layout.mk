@@ -21,7 +21,7 @@ floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
 groute: $(LAYOUT_DIR)/3_groute.odb
 check-floorplan: $(LAYOUT_DIR)/check_floorplan.ok
-picture: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/congestion.png
+picture: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/congestion.png $(LAYOUT_DIR)/final.png
 
 # a stage runs again only when the content of its inputs changes
 define layout_inputs
@@ -65,6 +65,12 @@ $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/congestion.png &: $(LAYOUT_DIR)/picture.i
 	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 	@grep '^mouth' $(LAYOUT_DIR)/logs/picture.log
+
+$(eval $(call layout_inputs,picture_final,scripts/picture_final.tcl flow/util.tcl flow/$(LAYOUT_DESIGN)/setup.tcl $(LAYOUT_DIR)/6_final.def))
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/picture_final.inputs
+	@$(if $(OPENROAD),,$(error OPENROAD is not set: tools/tools.mk names the open layout tool))
+	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture_final.tcl > $(LAYOUT_DIR)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/picture_final.log; exit 1; }
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 

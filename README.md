@@ -1,0 +1,62 @@
+# Evenlode-RVD
+
+Evenlode-RVD is the raw-video decoder and preview demosaic of a cinema monitor processor. It takes
+DCT-coded Bayer tiles of 64 x 16 photosites from a 64-bit AXI4-Stream, decodes them in five lanes and
+sends a full-resolution RGB preview, four 30-bit pixels per beat, on a 128-bit AXI4-Stream. Its
+registers sit on the chip's register ring, on a clock of their own. The block is one flat level,
+`evenlode_rvd`, in ASAP7 with the metal stack cut to M1 to M7, at 1.05 GHz.
+
+![Routed layout](doc/layout.png)
+
+The routed layout of run R03: 339 x 214 um, the eight edge-row and reorder SRAMs along the north edge,
+the five lanes' SRAMs at the south edge, and the empty keep-out at the south-east corner.
+
+## Targets and results
+
+Figures come from commit 272c8eb and run R03 (records in `runs/`), unless the row says otherwise.
+Timing from the flow is its own extraction; sign-off's figures are in the run record.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns | met by the flow's extraction, WNS 0 | R03 flow |
+| Hold at SS and FF | 0 ps | met by the flow's extraction | R03 flow |
+| Preview throughput, sustained workload | at least 3.8 pixels per cycle | 3.959 (mean payload 144.2 words) | bench `test=workload` |
+| All 18 SRAMs at full size | 21,471 um2 | 21,471.5 um2 | R03 floorplan |
+| Die aspect | 1.52 to 1.68 | 1.587 (339.3 x 213.8 um) | R03 floorplan |
+| Starting utilization without the keep-out | 58% | 58.46% | R03 floorplan |
+| SLVT share of cells | at most 32% | 11.0% | synthesis |
+| Router DRC | 0 | 0 | R03 flow |
+| Testbench, ten runs | all pass | all pass | sign-off bench |
+| Mutants | 85% of 30, 70% of 20 in control | pass | sign-off mutants |
+| Cells | about 78,000 planned | 102,985 after synthesis | synthesis |
+
+## Status
+
+Closed: the specification, the reference model and the test cases; the full RTL; the self-checking
+testbench (ten runs, under 5 s together) with mutants; the seven-layer technology set-up; constraints
+for both modes; the flow from synthesis through floorplan, scan stitching, clock trees, routing, the
+ECO stage and the GDS merge; the floorplan, SLVT, slack, layer, strap, keep-out and clock checks.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- the whole sign-off run on the routed design (see `runs/`), and the items it leaves open;
+- equivalence of the layout's netlist with the RTL, which the equivalence checker has not yet
+  decided;
+- the LEF abstract and Liberty views for hand-off.
+
+The design is not signed off.
+
+## Use
+
+The project needs the ASAP7 kit and the flow scripts in `$FLOW_HOME`, the tools named in
+`tools/README.rst`, and the sign-off command `signoff`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: model checks, the testbench and mutants, the flow through detailed routing, the early sign-off on the placed design, the slack gate and equivalence |
+| `make bench` | The testbench in the simulator |
+| `make synth`, `make place`, `make final`, `make gds` | The flow, stage by stage; each stage reruns only when its inputs change |
+| `make signoff` | Everything from a clean checkout to GDS, the own checks and the whole sign-off run |
+
+Documents: `doc/plan.rst` (the plan), `doc/interface.rst` (the interface specification),
+`doc/design_review.rst` (review findings and their tests), `doc/integration.rst` (integration notes).
