@@ -9,12 +9,17 @@ EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildca
           $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
           $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 EQ_RESET_CYCLES ?= 8
-EQ_INPUTS = $(NETLIST) $(SYNTH_OUTPUTS) $(SYNTH_DIR)/hints/ladder.txt tools/eqcheck.mk tools/eqcheck_netlist.tcl
+EQ_INPUTS = $(NETLIST) $(SYNTH_OUTPUTS) $(SYNTH_DIR)/hints/ladder.txt tools/eqcheck.mk tools/eqcheck_netlist.tcl \
+  tools/eqcheck_verdict.py
+
+# A pass takes about a minute at 8 threads, so a job that runs out of 15 minutes in CI
+# has stalled and ends as undecided, which fails.
+EQ_BUDGET_S ?= 900
 
 .PHONY: eqcheck
 eqcheck: $(EQ_DIR)/pass
 
-$(eval $(call content_stamp,eqcheck_$(EQ_NAME),$(EQ_INPUTS),reset=$(EQ_RESET_CYCLES) budget=$(EQUIV_BUDGET_S) $(EQUIV_VERSION)))
+$(eval $(call content_stamp,eqcheck_$(EQ_NAME),$(EQ_INPUTS),reset=$(EQ_RESET_CYCLES) budget=$(EQ_BUDGET_S) $(EQUIV_VERSION)))
 $(STAMP_DIR)/eqcheck_$(EQ_NAME).sha: $(NETLIST) $(SYNTH_OUTPUTS)
 
 # With two clocks the guards of control_rule don't apply, and the x of reads past an end
@@ -36,7 +41,7 @@ $(EQ_DIR)/pass: $(STAMP_DIR)/eqcheck_$(EQ_NAME).sha
 	  cp $(SYNTH_DIR)/reference/$(TOP).findings $(EQ_DIR)/in/reference.findings && \
 	  tclsh tools/eqcheck_netlist.tcl $(NETLIST) $(EQ_DIR)/in/netlist.v || exit 1; \
 	fi
-	cp -r -l $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints 2>/dev/null || cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+	@cp -r -l $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints 2>/dev/null || cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -55,9 +60,9 @@ $(EQ_DIR)/pass: $(STAMP_DIR)/eqcheck_$(EQ_NAME).sha
 	   if [ $$(cat $(EQ_DIR)/scan) = 1 ]; then echo "constants: {scan_en: 0}"; fi; \
 	   echo "hints: ['in/hints']"; \
 	   echo "threads: $(THREADS)"; \
-	   echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	   echo "budget_wall_s: $(EQ_BUDGET_S)"; \
 	   echo "report_json: 'report.json'"; \
 	   echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-	  tail -5 eqcheck.out; echo "eqcheck: exit $$status (only 0 is a pass)"; exit $$status
+	  python3 $(CURDIR)/tools/eqcheck_verdict.py report.json $$status $(NETLIST); exit $$status
 	@touch $@

@@ -26,4 +26,3 @@ SIM_RUN = $(SIM) sim --threads $(THREADS)
 # equivalence
 EQUIV ?= eqcheck
 EQUIV_VERSION = $(shell $(EQUIV) --version 2>&1)
-EQUIV_BUDGET_S ?= 3600
