@@ -36,6 +36,7 @@ set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
 report_figure eco_needed [expr {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin}]
 if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin} {
+  report_corner_timing 6_final
   report_stage_resources 6_final
   save_stage 6_final
   if {[file normalize [file rootname $::env(ECO_FROM)].spef] ne [file normalize $results/6_final.spef]} {

@@ -43,11 +43,19 @@ $(eval $(call finish_stage,5_route,flow/route.tcl,$(LAYOUT_DIR)/4_cts.odb,\
 $(eval $(call finish_stage,6_final,flow/eco.tcl,flow/$(LAYOUT_DESIGN)/eco.tcl $(LAYOUT_DIR)/6_1_fill.odb \
   $(LAYOUT_DIR)/6_1_fill.spef,6_final.odb 6_final.def 6_final.spef,ECO_FROM=$(abspath $(LAYOUT_DIR)/6_1_fill.odb)))
 
-# The ECO again on the final database, with sign-off's parasitics where they are there.
+# The ECO again on the final database. Sign-off's parasitics are read only where its last
+# report was made on this very DEF, since those of another layout would time the wrong wires.
 eco: $(LAYOUT_DIR)/6_final.odb
 	@$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the place-and-route command))
 	@echo "layout: 6_eco"
-	@$(FINISH_ENV) ECO_FROM=$(abspath $(LAYOUT_DIR)/6_final.odb) ECO_SPEF_DIR=$(abspath $(SIGNOFF_SPEF_DIR)) \
+	@spef_dir=; \
+	if [ -f $(SIGNOFF_SPEF_DIR)/../report.json ] && \
+	  grep -q "$$(sha256sum < $(LAYOUT_DIR)/6_final.def | cut -d' ' -f1)" $(SIGNOFF_SPEF_DIR)/../report.json; then \
+	  spef_dir=$(abspath $(SIGNOFF_SPEF_DIR)); \
+	else \
+	  echo "layout: no sign-off report on this DEF, so the ECO times the stage's own SPEF"; \
+	fi; \
+	$(FINISH_ENV) ECO_FROM=$(abspath $(LAYOUT_DIR)/6_final.odb) ECO_SPEF_DIR=$$spef_dir \
 	  $(PNR) flow/eco.tcl > $(LAYOUT_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_eco.log; exit 1; }
 	@grep -h '^figure' $(LAYOUT_DIR)/logs/6_eco.log | grep -E 'eco_|_(wns|tns)_' || true
 	@$(MAKE) --no-print-directory gds

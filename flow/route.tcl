@@ -22,7 +22,8 @@ set route_adjustment {M2 0.15 M3 0.15 M4 0 M5 0.1 M6 0 M7 0.05}
 set adjustment_step 0.05
 
 # Global route. Where a layer overflows, its adjustment comes down a step and the route is
-# made again; an overflow on layers that hold nothing back stops the stage.
+# made again. Once the crowded layers hold nothing back, all others come down a step, so
+# that detours get room; an overflow with no capacity held back anywhere stops the stage.
 for {set round 1} {1} {incr round} {
   foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -46,6 +47,14 @@ for {set round 1} {1} {incr round} {
     if {[dict exists $route_adjustment $layer] && [dict get $route_adjustment $layer] > 0} {
       dict set route_adjustment $layer [format %.2f [expr {max(0.0, [dict get $route_adjustment $layer] - $adjustment_step)}]]
       lappend eased $layer
+    }
+  }
+  if {![llength $eased]} {
+    foreach {layer adjustment} $route_adjustment {
+      if {$adjustment > 0} {
+        dict set route_adjustment $layer [format %.2f [expr {max(0.0, $adjustment - $adjustment_step)}]]
+        lappend eased $layer
+      }
     }
   }
   if {![llength $eased]} {
