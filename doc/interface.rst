@@ -524,7 +524,7 @@ Case                    Content
                         saturate and drive the IDCT sums towards their bounds.
 ``errors``              2 x 2 frames, one error case per frame, each followed by status
                         reads and an idle commit.
-``geometry``            Frames of 1 x 1, 2 x 1, 1 x 3 and 128 x 2 tiles in phases 0 to 3,
+``geometry``            Frames of 1 x 1, 2 x 1, 1 x 3 and 128 x 3 tiles in phases 0 to 3,
                         committed between frames.
 ``commit``              A commit in mid-frame under traffic, and writes during a transfer.
 ======================= ===================================================================

@@ -5,6 +5,9 @@ open_stage 3_2_scan_stitch
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# a buffer at every port, so that the chip's wiring meets one known cell
+buffer_ports
+
 # electrical repair and legal placement
 repair_design
 detailed_placement

@@ -322,9 +322,9 @@ def errors_case():
 def geometry_case():
     case = Case("geometry")
     rng = random.Random(31)
-    # the reset matrices keep the programming short, since the 256-tile frame dominates the run
+    # the reset matrices keep the programming short, since the 384-tile frame dominates the run
     matrices = [[1] * 64, [1] * 64]
-    frames = [(1, 1, 0), (2, 1, 1), (1, 3, 2), (128, 2, 3)]
+    frames = [(1, 1, 0), (2, 1, 1), (1, 3, 2), (128, 3, 3)]
 
     # rows of 1024 store 1023 tiles
     case.write(OFFSET_GEOMETRY, (1023 << 16) | 127)

@@ -91,10 +91,57 @@ modes = ["shift"]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# scan ports also carry 40% of the core period in the functional mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.380]
+
+# crossings between clk and ring_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters the core's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+modes = ["func"]
+reason = "the ring reset pin is asynchronous and enters the ring's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_active.echo", "u_regs.u_active.reload", "u_regs.u_shadow.request", "u_regs.u_status.acknowledge", "u_regs.u_status.request"]
+reason = "single-bit handshake levels of the commit transfer, the reload request and the status snapshot, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_shadow.rows_m1", "u_regs.u_shadow.cols_m1", "u_regs.u_shadow.bayer_phase", "u_regs.u_shadow.qmat"]
+to = ["u_regs.u_active.rows_m1", "u_regs.u_active.cols_m1", "u_regs.u_active.bayer_phase", "u_regs.u_active.qmat"]
+reason = "the shadow set is held while the request is high; the active set loads it through a clock gate enabled from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_status.hold"]
+to = ["u_regs.u_status.snapshot"]
+reason = "the status hold register is stable while its request is high; the ring side loads the snapshot from the synchronized request"
 
 # scan
 [[inserted]]
