@@ -35,12 +35,12 @@ ci-routed: ci-placed
 	$(MAKE) final
 	$(CHECK) slack python3 scripts/check_slack.py $(FINAL_FIGURES) 6_final 6_eco_before
 	$(MAKE) scan-netlist SCAN_STAGE=6_final
-	$(CHECK) eqcheck $(MAKE) eqcheck NETLIST=build/scan/6_final.v
+	$(CHECK) eqcheck $(MAKE) eqcheck NETLIST=$(SCAN_DIR)/6_final.v
 
 # own checks on the final layout, each listed in signoff/pending when it misses
 own-checks: final gds
 	$(CHECK) slack python3 scripts/check_slack.py $(FINAL_FIGURES) 6_final 6_eco_before
-	$(CHECK) check-vt $(MAKE) check-vt VT_NETLIST=build/scan/6_final.v
+	$(CHECK) check-vt $(MAKE) check-vt VT_NETLIST=$(SCAN_DIR)/6_final.v
 	$(CHECK) check-floorplan $(MAKE) check-floorplan
 	$(CHECK) check-layers $(MAKE) check-layers
 	$(CHECK) check-straps $(MAKE) check-straps
@@ -48,7 +48,7 @@ own-checks: final gds
 	$(CHECK) check-clock $(MAKE) check-clock
 	$(CHECK) scan-shift $(MAKE) scan-shift-sim SCAN_STAGE=6_final
 	$(CHECK) reset-x $(MAKE) reset-x-sim
-	$(CHECK) eqcheck $(MAKE) eqcheck NETLIST=build/scan/6_final.v
+	$(CHECK) eqcheck $(MAKE) eqcheck NETLIST=$(SCAN_DIR)/6_final.v
 
 # every level from a clean checkout to GDS, then the whole sign-off and the own checks
 signoff: tech

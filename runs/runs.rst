@@ -34,3 +34,12 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 131 tracks
      - -
      - 18,623
+   * - R03 first full sign-off
+     - 272c8eb
+     - GDS, whole sign-off
+     - +12 (sign-off, SS)
+     - 0
+     - +6 (sign-off, FF)
+     - 0
+     - 0
+     - 20,576

@@ -4,11 +4,12 @@
 key=$1
 shift
 echo "== $key: $*"
-if "$@"; then
+"$@"
+status=$?
+if [ $status -eq 0 ]; then
   echo "== $key: pass"
   exit 0
 fi
-status=$?
 row=$(grep -E "^${key}[[:space:]]" signoff/pending 2>/dev/null | head -1)
 if [ -n "$row" ]; then
   echo "== $key: OPEN (exit $status), listed: $row"
