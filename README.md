@@ -18,8 +18,11 @@ Timing from the flow is its own extraction; sign-off's figures are in the run re
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns | met by the flow's extraction, WNS 0 | R03 flow |
-| Hold at SS and FF | 0 ps | met by the flow's extraction | R03 flow |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns | setup slack +12.4 ps | R03 sign-off |
+| Hold at SS and FF | 0 ps | +23.8 ps (SS), +6.3 ps (FF) | R03 sign-off |
+| Static IR drop per rail | at most 3% | 2.59% | R03 sign-off |
+| M6 and M7 strap share | at most 30% each | 23.4% and 3.0% | own check |
+| Shapes on M8, M9, V7, V8 | 0 | 0 | own check |
 | Preview throughput, sustained workload | at least 3.8 pixels per cycle | 3.959 (mean payload 144.2 words) | bench `test=workload` |
 | All 18 SRAMs at full size | 21,471 um2 | 21,471.5 um2 | R03 floorplan |
 | Die aspect | 1.52 to 1.68 | 1.587 (339.3 x 213.8 um) | R03 floorplan |
@@ -39,9 +42,11 @@ ECO stage and the GDS merge; the floorplan, SLVT, slack, layer, strap, keep-out 
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the whole sign-off run on the routed design (see `runs/`), and the items it leaves open;
-- equivalence of the layout's netlist with the RTL, which the equivalence checker has not yet
-  decided;
+- sign-off routing: the seven-layer LEF keeps V9 and Pad above M7 and the router's checker stops on
+  V9; with V9 removed the same layout passed (run R03);
+- a recorded sign-off run (`runs/signoff.csv`), and a whole run with the fixes of R03 (crossings,
+  port buffers, scan port budgets), whose early run passed;
+- six surviving mutants above the passing bar, listed in the sign-off report, still want better tests;
 - the LEF abstract and Liberty views for hand-off.
 
 The design is not signed off.
