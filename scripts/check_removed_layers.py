@@ -1,4 +1,4 @@
-"""Count the shapes on the removed layers M8, M9, V7 and V8 in a GDS; any at all fails.
+"""Count the shapes on the removed layers M8, M9, V7, V8, V9 and Pad in a GDS; any at all fails.
 
 The layer numbers come from the kit's own KLayout technology, not from the seven-layer
 copy, which no longer names these layers.
@@ -7,6 +7,7 @@ copy, which no longer names these layers.
     klayout -b -rd gds=FINAL.gds -rd kit_lyt=KIT.lyt -r scripts/check_removed_layers.py
 """
 
+import os
 import re
 import sys
 
@@ -15,7 +16,8 @@ try:
 except ImportError:
     import pya as db
 
-REMOVED = ("M8", "M9", "V7", "V8")
+REMOVED = ("M8", "M9", "V7", "V8", "V9")
+NO_GDS_LAYER = "Pad"
 
 
 def removed_layer_numbers(lyt_path):
@@ -32,6 +34,21 @@ def removed_layer_numbers(lyt_path):
     return found
 
 
+def named_layers(lyt_path):
+    """GDS layer numbers that the kit's layer properties (named by its technology) draw."""
+    with open(lyt_path) as stream:
+        text = stream.read()
+    match = re.search(r"<layer-properties_file>([^<]+)</layer-properties_file>", text)
+    if not match:
+        raise SystemExit(f"error: {lyt_path} names no layer properties file")
+    lyp_path = os.path.join(os.path.dirname(lyt_path), match.group(1))
+    with open(lyp_path) as stream:
+        numbers = {int(n) for n in re.findall(r"<source>(\d+)/", stream.read())}
+    if not numbers:
+        raise SystemExit(f"error: no layer sources read from {lyp_path}")
+    return numbers
+
+
 def main(gds_path, lyt_path):
     numbers = removed_layer_numbers(lyt_path)
     layout = db.Layout()
@@ -43,24 +60,35 @@ def main(gds_path, lyt_path):
     top = tops[0]
 
     # every datatype of a removed layer counts, pins and labels too, through the whole hierarchy
-    counts = {name: 0 for name in REMOVED}
+    # Pad has no GDS layer in the kit, so a Pad shape could only land on a layer that the
+    # kit's layer properties do not name: every shape on such a layer counts against Pad
+    known = named_layers(lyt_path)
+    counts = {name: 0 for name in REMOVED + (NO_GDS_LAYER,)}
+    unnamed = set()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        for name, number in numbers.items():
-            if info.layer == number:
-                shapes = layout.begin_shapes(top, index)
-                while not shapes.at_end():
-                    counts[name] += 1
-                    shapes.next()
+        owner = [name for name, number in numbers.items() if info.layer == number]
+        if not owner and info.layer not in known:
+            owner = [NO_GDS_LAYER]
+            unnamed.add(f"{info.layer}/{info.datatype}")
+        for name in owner:
+            shapes = layout.begin_shapes(top, index)
+            while not shapes.at_end():
+                counts[name] += 1
+                shapes.next()
 
     total = 0
     for name in REMOVED:
         print(f"{name} (layer {numbers[name]}): {counts[name]} shapes")
         total += counts[name]
+    where = ", ".join(sorted(unnamed)) or "none present"
+    print(f"{NO_GDS_LAYER} (no GDS layer in the kit; layers the kit does not name: {where}): "
+          f"{counts[NO_GDS_LAYER]} shapes")
+    total += counts[NO_GDS_LAYER]
     if total:
         print(f"FAIL  {total} shapes on removed layers in {gds_path}")
         return 1
-    print(f"pass  no shape on {', '.join(REMOVED)} in {gds_path} ({top.name})")
+    print(f"pass  no shape on {', '.join(REMOVED + (NO_GDS_LAYER,))} in {gds_path} ({top.name})")
     return 0
 
 

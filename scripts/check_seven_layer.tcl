@@ -5,7 +5,7 @@ set kit $env(FLOW_HOME)/platforms/asap7
 set tech build/tech
 if {[llength $argv] > 0} { set kit [lindex $argv 0] }
 if {[llength $argv] > 1} { set tech [lindex $argv 1] }
-set removed {M8 M9 V7 V8}
+set removed {M8 M9 V7 V8 V9 Pad}
 set faults 0
 
 proc fault {text} {
@@ -25,7 +25,7 @@ proc read_text {path} {
 }
 
 proc token_hit {text} {
-    regexp {(?:^|[^A-Za-z0-9_])(M8|M9|V7|V8)(?:[^A-Za-z0-9_]|$)} $text
+    regexp {(?:^|[^A-Za-z0-9_])(M8|M9|V7|V8|V9|Pad)(?:[^A-Za-z0-9_]|$)} $text
 }
 
 # units begin at lines that match the header pattern; an empty pattern makes each line a unit
@@ -125,17 +125,17 @@ foreach {match name} [regexp -all -inline -line {^LAYER\s+(\S+)\s*\n\s*TYPE\s+RO
     incr level
     if {$name in $removed} { lappend levels $level }
 }
-if {[llength $levels] != 2} { fault "kit LEF: found routing levels {$levels} for M8 and M9" }
+if {[llength $levels] != 3} { fault "kit LEF: found routing levels {$levels} for M8, M9 and Pad" }
 
 set kit_lyt [read_text $kit/KLayout/asap7.lyt]
 set numbers {}
-foreach {match name number} [regexp -all -inline {'(M8|M9|V7|V8)[.A-Z]* : (\d+)/} $kit_lyt] {
+foreach {match name number} [regexp -all -inline {'(M8|M9|V7|V8|V9)[.A-Z]* : (\d+)/} $kit_lyt] {
     if {$number ni $numbers} { lappend numbers $number }
 }
-if {[llength $numbers] != 4} { fault "kit layer map: found GDS layers {$numbers} for the four removed layers" }
+if {[llength $numbers] != 5} { fault "kit layer map: found GDS layers {$numbers} for the five removed layers that have one (Pad has none)" }
 
 compare asap7_tech_7m.lef $kit_lef [read_text $tech/asap7_tech_7m.lef] \
-    {^(LAYER|VIA|VIARULE|NONDEFAULTRULE|SITE|MACRO|UNITS|PROPERTYDEFINITIONS|END LIBRARY)} token_hit
+    {^(LAYER|VIA|VIARULE|NONDEFAULTRULE|SITE|MACRO|UNITS|PROPERTYDEFINITIONS|END LIBRARY|#)} token_hit
 set kit_rules [read_text $kit/rcx_patterns.rules]
 set tech_rules [read_text $tech/rcx_patterns_7m.rules]
 set count 0

@@ -21,6 +21,10 @@ def merge(def_file, gds_file, top, lyt, lefs, cell_gds, allow_empty):
     # The LEF list of the .lyt counts from the DEF's folder; name every LEF in full instead.
     options.lefdef_config.lef_files = lefs
     options.lefdef_config.read_lef_with_def = False
+    # placement blockages and regions are no mask shapes: the reader would put them on a
+    # layer of its own that the kit does not name
+    options.lefdef_config.produce_placement_blockages = False
+    options.lefdef_config.produce_regions = False
 
     layout = pya.Layout()
     layout.read(def_file, options)

@@ -5,7 +5,9 @@ set kit $env(FLOW_HOME)/platforms/asap7
 set out build/tech
 if {[llength $argv] > 0} { set kit [lindex $argv 0] }
 if {[llength $argv] > 1} { set out [lindex $argv 1] }
-set removed {M8 M9 V7 V8}
+# V9 and Pad lie only above M9. Left in, V9 follows M7 in the layer order as a cut with no
+# via to define it, and the router's checker stops on it (DRT-0233).
+set removed {M8 M9 V7 V8 V9 Pad}
 
 proc read_text {path} {
     set channel [open $path r]
@@ -167,7 +169,7 @@ file mkdir $out
 
 set lef [read_text $kit/lef/asap7_tech_1x_201209.lef]
 set levels [routing_levels $lef]
-if {[llength $levels] != 2} { error "expected M8 and M9 among the routing layers, found levels {$levels}" }
+if {[llength $levels] != 3} { error "expected M8, M9 and Pad among the routing layers, found levels {$levels}" }
 write_text $out/asap7_tech_7m.lef [cut_lef $lef]
 
 write_text $out/rcx_patterns_7m.rules [cut_rules [read_text $kit/rcx_patterns.rules] $levels]
@@ -177,7 +179,7 @@ write_text $out/make_tracks_7m.tcl [keep_lines [read_text $kit/openRoad/make_tra
 
 set lyt [read_text $kit/KLayout/asap7.lyt]
 set numbers [gds_layers $lyt]
-if {[llength $numbers] != 4} { error "expected four GDS layers for $removed in the layer map, found {$numbers}" }
+if {[llength $numbers] != 5} { error "expected five GDS layers for $removed in the layer map (Pad has none), found {$numbers}" }
 write_text $out/asap7_7m.lyt [cut_lyt $lyt]
 write_text $out/asap7_7m.lyp [cut_lyp [read_text $kit/KLayout/asap7.lyp] $numbers]
 

@@ -81,3 +81,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.52
 max = 1.68
+
+# outline that 58% starting utilization gives the five-lane netlist, about 339.3 x 213.8 um
+# (72,540 um2), with 2% for the last changes before RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 74000
