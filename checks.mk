@@ -17,9 +17,9 @@ model-check:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
 
-# specification, testbench and mutants
+# specification, testbench, mutants and coverage
 ci-function: model-check
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(SIGNOFF_OUT)/ci-function
 
 # the flow at full size through detailed routing
 ci-placed:
@@ -59,5 +59,9 @@ signoff: tech
 	$(MAKE) own-checks
 	$(MAKE) signoff-run
 
+# SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
+
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -100,9 +100,56 @@ whole design gave:
 A lane came out at about 15,000 cells against the 12,500 planned, and the demosaic, reorder buffer and
 register set are each about twice their estimates. Three lanes come nearest the planned 78,000 cells,
 but they miss the specification's throughput goal of 3.8 pixels per cycle and its 18 SRAMs (21,471 um2
-of macros). Five lanes meet both and stay inside the specification's planned size of 156,000 cells, so
-``LANES`` stays at 5. The packers hold two words a lane (``CREDITS`` = 2), which the bank model showed
-loses nothing with a round trip of up to five cycles and 0.3% at nine.
+of macros). ``LANES`` = 5 is the only count that builds all 18 SRAMs and meets the throughput goal, so
+it stays at 5. The packers hold two words a lane (``CREDITS`` = 2), which the bank model showed loses
+nothing with a round trip of up to five cycles and 0.3% at nine.
+
+The planned size is corrected to about 103,000 cells. No unit is padded or cut to reach a count. The
+flat synthesis of the frozen RTL (run R05, the same netlist as R04) gives these counts by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - SRAMs
+     - Plan
+   * - Five lanes (``u_lane``)
+     - 73,640
+     - 16,930
+     - 10
+     - 62,500
+   * - Demosaic (``u_demosaic``)
+     - 14,803
+     - 5,225
+     - 4
+     - 6,000
+   * - Register set (``u_regs``)
+     - 7,150
+     - 2,380
+     - 0
+     - 5,500
+   * - Reorder buffer (``u_reorder``)
+     - 5,069
+     - 2,302
+     - 4
+     - 3,000
+   * - Dispatcher (``u_dispatch``)
+     - 1,397
+     - 461
+     - 0
+     - 1,500
+   * - Top logic, lane gates and reset synchronizers
+     - 926
+     - 168
+     - 0
+     - -
+   * - Total
+     - 102,985
+     - 27,466
+     - 18
+     - about 78,000
 
 Reorder bank budget
 -------------------
@@ -257,5 +304,9 @@ Technology
 ----------
 
 A set-up script writes the seven-layer technology into the build folder at build time. It removes M8,
-M9, V7 and V8 from the kit's technology LEF, RC tables, GDS layer map and router settings and changes
-nothing else, so the kit's decks apply unchanged. The final GDS must have no shape on those layers.
+M9, V7 and V8 from the kit's technology LEF, RC tables, GDS layer map and router settings, and with
+them V9 and Pad, and changes nothing else, so the kit's decks apply unchanged. V9 and Pad exist only
+on top of M9. Left in, V9 follows M7 in the LEF's layer order and reads as a cut from M7 to Pad with
+no via to define it, and the router's checker stops on it (DRT-0233, run R04). The script's own check
+compares every file it writes with the kit's and fails when any of the six layers remains or anything
+else differs. The final GDS must have no shape on any of the six layers.
