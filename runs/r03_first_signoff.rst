@@ -4,8 +4,9 @@ R03 First whole sign-off run
 Run
 ---
 
-``make final gds LAYOUT_DIR=build/r03`` (synthesis to GDS in about 6 minutes at 8 threads), then
-``signoff run signoff/evenlode_rvd.toml -D layout=build/r03 -j 4`` (about 90 minutes). Verdict FAIL.
+``make final gds LAYOUT_DIR=build/r03`` (synthesis to GDS in 6 minutes at 8 threads) at commit 272c8eb,
+then ``signoff run signoff/evenlode_rvd.toml -D layout=build/r03 -j 4`` (106 minutes). Verdict FAIL,
+with 24 checks passed and crossings, electrical, sdc, routing and record failed.
 
 .. list-table::
    :header-rows: 1
@@ -31,21 +32,78 @@ Run
    * - DRC, LVS
      - pass (0 violations beyond the stock markers)
 
-Failures and fixes
-------------------
+Failures
+--------
 
-- crossings: no ``[[crossing]]`` entry. The five handshake synchronizers, both reset synchronizers and
-  the two qualified transfers (shadow to active set, status hold to snapshot) are now listed.
-- electrical: 81 ports met logic with no buffer. Placement now runs ``buffer_ports``.
-- sdc: the scan ports had no port budget in ``func``. Entries were added; the early run on the placed
-  design then passed sdc 21 of 21.
-- routing: the router's checker stopped with DRT-0233, because the seven-layer LEF keeps V9 above M7.
-  A check of the same layout with V9 removed from the LEF passed routing 6 of 6. The set-up script is
-  not changed yet, so the item stays open.
-- record: no recorded run yet.
+The sign-off summary gave these lines::
 
-Not run
--------
+   FAIL  crossings    1 of 2 items passed, 2517 s
+           fail unlisted/func: 1124 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to u_ring_reset.stage[1] (ring_clk), ...
+   FAIL  electrical   12 of 13 items passed, 3522 s
+           fail port_buffers: 81 ports meet logic with no buffer or pad between: m_axis_tready, ring_in_ack, ...
+   FAIL  sdc          19 of 21 items passed, 5183 s
+           fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 12 more: no [[timing.port]] gives input_ns ...
+   ERROR routing      5 of 6 items passed, 5214 s
+           error rules: openroad exited with 1: [ERROR DRT-0233] V9 does not have any vias.; see .../r03/routing/tile17.log
+   ERROR record       0 of 1 items passed, 0 s
 
-A second whole run (R04, with the fixes above) was started and had not finished when these records
-were written.
+Diagnosis and fixes
+-------------------
+
+The sign-off configuration had no ``[[crossing]]`` entry, so all 1,124 crossing endpoints were
+unlisted. The design's own crossings are the five handshake synchronizers, both reset synchronizers and
+two qualified transfers (shadow to active set, status hold to snapshot). All of them are now listed in
+the configuration.
+
+81 input ports fed logic directly. Placement now runs ``buffer_ports``, so every port meets a buffer.
+
+The scan ports had SDC budgets in ``func`` but no port budget in the sign-off configuration. Entries
+were added for ``scan_in`` and ``scan_out``, and the early run on the placed design then passed sdc
+21 of 21.
+
+The seven-layer LEF kept V9 and Pad above M7, and the router's checker stopped on V9, whose only
+vias (VIA89 and VIA9Pad) had gone with M9. A routing-only check of the same layout with V9 taken out of the
+LEF passed routing 6 of 6. The set-up script was not changed before R04, so R04 failed the same way.
+
+No run had been made with ``--record``, so ``runs/signoff.csv`` had no row.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - R03
+     - R04
+   * - crossings
+     - FAIL, 1,124 unlisted
+     - PASS, 7 of 7
+   * - electrical port buffers
+     - FAIL, 81 ports
+     - PASS, 13 of 13
+   * - sdc
+     - FAIL, 19 of 21
+     - PASS, 21 of 21
+   * - routing rules
+     - ERROR, DRT-0233
+     - ERROR, DRT-0233
+   * - record
+     - ERROR
+     - ERROR
+   * - Setup slack, SS
+     - +12.4 ps
+     - +17.6 ps
+   * - Hold slack, FF
+     - +6.3 ps
+     - +7.4 ps
+   * - Cell area
+     - 20,576 um2
+     - 20,468 um2
+
+Not checked
+-----------
+
+The router's checker stopped before judging any rule, so the routed layout's DRC rests on the flow's
+own count (0 violations) and on the DRC deck. Paths through the SRAMs are estimates, because their
+timing views are typical only.
