@@ -100,5 +100,6 @@ include flow/layout.mk
 include flow/scan.mk
 include flow/finish.mk
 include checks.mk
+include flow/handoff.mk
 
 FORCE:
