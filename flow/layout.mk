@@ -7,6 +7,11 @@ LAYOUT_SET_RC ?= build/tech/setRC_7m.tcl
 LAYOUT_TRACKS ?= build/tech/make_tracks_7m.tcl
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
+# pictures for the documents, written to a folder of their own if asked
+PICTURE_DIR ?= $(LAYOUT_DIR)
+PICTURE_WIDTH ?= 900
+PICTURE_CONVERT ?= convert
+
 LAYOUT_COMMON = flow/util.tcl flow/$(LAYOUT_DESIGN)/setup.tcl \
   $(LAYOUT_TECH_LEF) $(LAYOUT_SET_RC) $(LAYOUT_TRACKS) $(LAYOUT_SDC)
 
@@ -15,17 +20,19 @@ LAYOUT_ENV = DESIGN=$(LAYOUT_DESIGN) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
   TECH_LEF=$(abspath $(LAYOUT_TECH_LEF)) SET_RC=$(abspath $(LAYOUT_SET_RC)) TRACKS=$(abspath $(LAYOUT_TRACKS)) \
   PLATFORM_DIR=$(LAYOUT_PLATFORM)
 
-.PHONY: floorplan place groute check-floorplan picture layout-clean
+.PHONY: floorplan place groute check-floorplan picture picture-units picture-final layout-clean
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
 groute: $(LAYOUT_DIR)/3_groute.odb
 check-floorplan: $(LAYOUT_DIR)/check_floorplan.ok
-picture: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/congestion.png $(LAYOUT_DIR)/final.png
+picture: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/congestion.png $(PICTURE_DIR)/final.png $(PICTURE_DIR)/units.png
+picture-units: $(PICTURE_DIR)/units.png
+picture-final: $(PICTURE_DIR)/final.png
 
-# a stage runs again only when the content of its inputs changes
+# a stage runs again only when the content of its inputs changes; the stamp goes to $(3) if given
 define layout_inputs
-$(LAYOUT_DIR)/$(1).inputs: $(2) FORCE
+$(or $(3),$(LAYOUT_DIR))/$(1).inputs: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -66,11 +73,30 @@ $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/congestion.png &: $(LAYOUT_DIR)/picture.i
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 	@grep '^mouth' $(LAYOUT_DIR)/logs/picture.log
 
-$(eval $(call layout_inputs,picture_final,scripts/picture_final.tcl flow/util.tcl flow/$(LAYOUT_DESIGN)/setup.tcl $(LAYOUT_DIR)/6_final.def))
-$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/picture_final.inputs
-	@$(if $(OPENROAD),,$(error OPENROAD is not set: tools/tools.mk names the open layout tool))
-	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture_final.tcl > $(LAYOUT_DIR)/logs/picture_final.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/picture_final.log; exit 1; }
+$(eval $(call layout_inputs,picture_units,scripts/picture_units.py $(LAYOUT_DIR)/3_place.def,$(PICTURE_DIR)))
+$(PICTURE_DIR)/units.png: $(PICTURE_DIR)/picture_units.inputs
+	@$(if $(KLAYOUT),,$(error KLAYOUT is not set: tools/tools.mk names the layout viewer))
+	@mkdir -p $(PICTURE_DIR)/logs
+	@$(KLAYOUT) -zz -rd def_file=$(abspath $(LAYOUT_DIR)/3_place.def) -rd png_file=$(abspath $@) \
+	  -rd lefs="$(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS)" \
+	  -r scripts/picture_units.py > $(PICTURE_DIR)/logs/picture_units.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/logs/picture_units.log; rm -f $@; exit 1; }
+	@grep '^wrote' $(PICTURE_DIR)/logs/picture_units.log
+
+# The viewer saves no image when -exit runs the script before its window opens, so the script
+# exits by itself. The time limit ends a viewer that waits all the same. Dense routing makes a
+# large PNG, so the picture is cut down to 64 colours.
+$(eval $(call layout_inputs,picture_final,scripts/picture_final.tcl flow/util.tcl flow/$(LAYOUT_DESIGN)/setup.tcl \
+  $(LAYOUT_TECH_LEF) $(LAYOUT_DIR)/6_final.def,$(PICTURE_DIR)))
+$(PICTURE_DIR)/final.png: $(PICTURE_DIR)/picture_final.inputs
+	@$(if $(OPENROAD_GUI),,$(error OPENROAD_GUI is not set: tools/tools.mk names the open layout viewer))
+	@mkdir -p $(PICTURE_DIR)/logs
+	@rm -f $@
+	@$(LAYOUT_ENV) PICTURE_DIR=$(abspath $(PICTURE_DIR)) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  timeout 900 $(filter-out -exit,$(OPENROAD_GUI)) scripts/picture_final.tcl < /dev/null \
+	  > $(PICTURE_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(PICTURE_DIR)/logs/picture_final.log; exit 1; }
+	@test -s $@ || { tail -20 $(PICTURE_DIR)/logs/picture_final.log; echo "layout: no $@"; exit 1; }
+	@$(PICTURE_CONVERT) $@ -colors 64 PNG8:$@
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 

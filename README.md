@@ -6,10 +6,12 @@ sends a full-resolution RGB preview, four 30-bit pixels per beat, on a 128-bit A
 registers sit on the chip's register ring, on a clock of their own. The block is one flat level,
 `evenlode_rvd`, in ASAP7 with the metal stack cut to M1 to M7, at 1.05 GHz.
 
-![Routed layout](doc/layout.png)
+![Placed units](doc/units.png)
 
-The routed layout of run R03: 339 x 214 um, the eight edge-row and reorder SRAMs along the north edge,
-the five lanes' SRAMs at the south edge, and the empty keep-out at the south-east corner.
+The placed layout (339 x 214 um) with standard cells coloured by unit. The 18 SRAMs are outlined and
+named by role: the edge-row SRAMs and reorder banks along the north edge, and each lane's coded-tile
+SRAM and coefficient file at the south edge. The hatched square is the 30 x 30 um keep-out. The routed
+layout is in `doc/layout_routed.png`. Both pictures are made by `make picture-units picture-final`.
 
 ## Targets and results
 
