@@ -67,7 +67,7 @@ check-vt: $(VT_NETLIST)
 
 # testbench runs, each a test and an optional seed
 BENCH_TOP = evenlode_rvd_tb
-BENCH_RUNS ?= workload random:1 random:2 long_symbols errors geometry commit core_reset ring_reset reset_sweep
+BENCH_RUNS ?= workload random:1 random:2 long_symbols errors geometry commit contention core_reset ring_reset reset_sweep
 BENCH_FILES = $(shell sed -e 's:#.*::' -e 's://.*::' rtl/models.f tb/files.f)
 BENCH_INPUTS = $(RTL_LIST) rtl/models.f tb/files.f $(RTL_FILES) $(filter-out -% +% $$%,$(BENCH_FILES)) \
   $(sort $(wildcard tests/cases/*/*))

@@ -84,6 +84,7 @@
    "+test=errors",
    "+test=geometry",
    "+test=commit",
+   "+test=contention",
    "+test=core_reset",
    "+test=ring_reset",
    "+test=reset_sweep"

@@ -523,8 +523,13 @@ Case                    Content
                         and 26-bit symbols, and a row of full-scale tiles whose levels
                         saturate and drive the IDCT sums towards their bounds.
 ``errors``              2 x 2 frames, one error case per frame, each followed by status
-                        reads and an idle commit.
+                        reads and an idle commit, and a commit inside a bad-sync packet
+                        that is dropped while the block is empty.
 ``geometry``            Frames of 1 x 1, 2 x 1, 1 x 3 and 128 x 3 tiles in phases 0 to 3,
                         committed between frames.
 ``commit``              A commit in mid-frame under traffic, and writes during a transfer.
+``contention``          12 frames of 3 x 3 tiles from an empty block, each opening with
+                        three empty tiles, so that the lanes behind them write to one
+                        reorder bank pair in step and wait for packer credits.
+``core_reset``          Three core resets in traffic, the last while a commit is pending.
 ======================= ===================================================================

@@ -316,6 +316,17 @@ def errors_case():
     case.wait()
     for offset in (OFFSET_STATUS, OFFSET_TILES, OFFSET_FRAMES, OFFSET_DROPPED, OFFSET_EMPTY, OFFSET_CTRL):
         case.read(offset)
+
+    # commit while the dispatcher hunts inside a dropped packet with the block empty: the load
+    # follows at once and clears the drop and the sync error counted at the header
+    hunted = error_packet(symbols[(0, 0)], "bad_sync", qshift, 0, 0)
+    case.packet(hunted[:3])
+    case.commit()
+    for offset in (OFFSET_CTRL, OFFSET_STATUS, OFFSET_DROPPED):
+        case.read(offset)
+    case.packet(hunted[3:])
+    frame()
+    case.status_reads()
     return case
 
 
@@ -404,6 +415,36 @@ def commit_case():
 
 
 
+def contention_case():
+    # three empty tiles leave their lanes at once, so the lanes of the coded tiles behind them
+    # start in step and queue for one reorder bank pair while the demosaic reads it
+    case = Case("contention")
+    rng = random.Random(67)
+    cols, rows = 3, 3
+    # E empty, S a few symbols, F every coefficient coded
+    patterns = ["EEEFFSSFS", "EEEFSFFSS", "EEEFFSFSS"]
+    matrices = [ramp_matrix(1, 16), ramp_matrix(1, 12)]
+    case.program(cols, rows, 0, matrices)
+    case.flush()
+    for frame in range(12):
+        pattern = patterns[frame % len(patterns)]
+        scene = Scene(30 + frame, 0, texture=150.0, noise=20.0)
+        for r in range(rows):
+            for c in range(cols):
+                kind = pattern[r * cols + c]
+                if kind == "E":
+                    payload = []
+                elif kind == "S":
+                    payload = small_tile(rng)
+                else:
+                    payload = pack_symbols(tile_symbols(scene.tile(c, r), 0, matrices, 0, True))
+                case.packet(header_beats(payload, c, r, 0))
+        # every frame starts from an empty block, as the first one does
+        case.wait()
+    case.status_reads()
+    return case
+
+
 # reset cases: the bench applies the resets, these give the frames around them
 
 def plain_frames(case, scene_seed, cols, rows, phase, matrices, frames, qshift=1):
@@ -417,7 +458,24 @@ def core_reset_case():
     matrices = [ramp_matrix(2, 8), ramp_matrix(3, 6)]
     case.program(3, 2, 1, matrices)
     case.flush()
-    plain_frames(case, 300, 3, 2, 1, matrices, 6)
+    plain_frames(case, 300, 3, 2, 1, matrices, 5)
+
+    # a commit written after the first tile of the sixth frame waits for its end, and the bench
+    # resets the core meanwhile
+    scene = Scene(305, 1, texture=80.0, noise=6.0)
+    later = [ramp_matrix(4, 5), ramp_matrix(1, 9)]
+    for r in range(2):
+        for c in range(3):
+            payload = pack_symbols(tile_symbols(scene.tile(c, r), 1, matrices, 1))
+            case.packet(header_beats(payload, c, r, 1))
+            if (c, r) == (0, 0):
+                case.write(OFFSET_BAYER, 3)
+                for word in range(4):
+                    case.write(OFFSET_QMAT0 + 4 * word, matrix_word(later[0], word))
+                    case.write(OFFSET_QMAT1 + 4 * word, matrix_word(later[1], word))
+                case.commit()
+    settings = case.committed
+    plain_frames(case, 306, 3, 2, 3, settings.matrices(), 1)
     case.status_reads()
     return case
 
@@ -465,7 +523,7 @@ def reset_sweep_case():
 
 
 BUILDERS = [workload_case, random_case, long_symbols_case, errors_case, geometry_case, commit_case,
-            core_reset_case, ring_reset_case, reset_sweep_case]
+            contention_case, core_reset_case, ring_reset_case, reset_sweep_case]
 
 
 # files

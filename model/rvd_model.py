@@ -348,6 +348,7 @@ class Model:
         self.errors = 0
         self.beats = []
         self.packet = []
+        self.dropping = False
         self.reads = []
         self.tile_log = []
 
@@ -374,8 +375,9 @@ class Model:
         self.load()
 
     def ring_write(self, address, value):
-        if self.packet:
-            raise ModelError("ring write inside a packet")
+        # inside a packet that the dispatcher drops, with the block empty, a commit loads at once
+        if self.packet and not (self.dropping and self.pending is None and not self.block_busy):
+            raise ModelError("ring write inside a packet, other than a dropped one with the block empty")
         if (address >> 12) != (RING_WINDOW >> 12):
             return
         offset = address & 0xFFC
@@ -446,26 +448,39 @@ class Model:
 
     def stream_beat(self, data, last):
         self.packet.append(data & 0xFFFFFFFFFFFFFFFF)
+        if len(self.packet) == 1:
+            self.dropping = self.drop_at_header(self.packet[0])
         if last:
             packet = self.packet
             self.packet = []
+            if self.dropping:
+                self.dropping = False
+                return
             self.dispatch_packet(packet[0], packet[1:])
 
-    def dispatch_packet(self, header_word, payload):
+    # the dispatcher counts a drop when it takes the header
+    def drop_at_header(self, header_word):
         if self.first_drop:
             self.first_drop = False
             self.drop()
-            return
+            return True
+        header = parse_header(header_word)
+        good_sync = header["sync"] == SYNC
+        if not self.between_frames():
+            return False
+        if not good_sync:
+            self.flag(ERR_SYNC)
+        if not good_sync or not header["sof"]:
+            self.hunting = True
+            self.drop()
+            return True
+        return False
+
+    def dispatch_packet(self, header_word, payload):
         header = parse_header(header_word)
         good_sync = header["sync"] == SYNC
 
         if self.between_frames():
-            if not good_sync:
-                self.flag(ERR_SYNC)
-            if not good_sync or not header["sof"]:
-                self.hunting = True
-                self.drop()
-                return
             self.start_frame()
             self.decode_packet(header, payload)
             return
@@ -549,6 +564,7 @@ class Model:
         self.frame = None
         self.position = 0
         self.packet = []
+        self.dropping = False
         self.errors = 0
         for name in self.counters:
             self.counters[name] = 0

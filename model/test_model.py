@@ -240,6 +240,28 @@ def test_dispatcher_rules():
     assert runner.counters == {"tiles": 8, "frames": 2, "dropped": 1, "empty": 3}
 
 
+def test_commit_inside_dropped_packet():
+    payload = encoder.pack_symbols([(10, 0, 300), (0, 0, 0)] * 16)
+    good = encoder.packet_beats(payload, 1, 0, 0, 0)
+    bad_sync = encoder.packet_beats(payload, 1, 0, 0, 0, sync=0x1111)
+    commit = (CMD_WRITE, 0, ((RING_WINDOW + model.OFFSET_CTRL) << 32) | 1)
+    runner = model.Model()
+    for step in frame_steps(1, 1, 0, []) + beats([good]) + [(CMD_WAIT, 0, 0)] + beats([bad_sync[:2]]) + [commit]:
+        runner.step(*step)
+    assert runner.pending is None
+    assert runner.errors == 0 and runner.counters["dropped"] == 0
+
+    # a packet that is decoded still takes no ring write
+    runner = model.Model()
+    for step in frame_steps(1, 1, 0, []) + beats([good[:2]]):
+        runner.step(*step)
+    try:
+        runner.step(*commit)
+    except model.ModelError:
+        return
+    raise AssertionError("ring write inside a decoded packet was taken")
+
+
 def test_injected_errors():
     expected = {"bad_sync": (0x100, 0, 1), "length_over": (0x200, 0, 0), "tlast_early": (0x400, 0, 0),
                 "tlast_late": (0x400, 0, 0), "position": (0x800, 0, 0), "past63": (0x1000, 0, 0),

@@ -10,6 +10,8 @@ module evenlode_rvd_tb;
   localparam real WATCHDOG_NS = 40000.0;
   localparam real RUN_LIMIT_NS = 4.0e6;
   localparam real SNAPSHOT_WINDOW_NS = 200.0;
+  // a transfer that a core reset meets, then the reload transfer, each at most 12 ring cycles
+  localparam real TRANSFER_WINDOW_NS = 1000.0;
 
   // clocks
   real period_ns = 0.952;
@@ -529,23 +531,25 @@ module evenlode_rvd_tb;
       ring_rst_n = 1;
   endtask
 
+  // With line coverage, Verilator 5.046 split a fork here from its join and the generated code
+  // did not compile. Ring edges are counted apart instead, so the checks start without a fork.
+  int unsigned ring_edges = 0;
+
+  always @(posedge ring_clk)
+    ring_edges++;
+
   task automatic power_on_reset();
+    int unsigned ring_start;
     rst_n = 0;
     ring_rst_n = 0;
     #(RESET_NS);
     release_resets(1, 1);
-    fork
-      begin
-        repeat (8)
-          @(posedge clk);
-        core_checks = 1;
-      end
-      begin
-        repeat (8)
-          @(posedge ring_clk);
-        ring_checks = 1;
-      end
-    join
+    ring_start = ring_edges;
+    repeat (8)
+      @(posedge clk);
+    core_checks = 1;
+    wait (ring_edges >= ring_start + 8);
+    ring_checks = 1;
   endtask
 
   // where output starts again after a core reset that catches the stream at this beat
@@ -755,14 +759,41 @@ module evenlode_rvd_tb;
       report_error("commit: no commit waited for the end of a frame");
   endtask
 
-  // rst_n in mid-packet, then at a packet boundary with the clock stopped, both mid-frame
+  // A commit that waits for the end of a frame is unanswered when the core reset comes. The core
+  // must echo it without a load, so the ring sees the transfer end and the reload follows.
+  task automatic core_reset_in_pending_commit();
+    logic [31:0] value;
+    realtime start;
+    ring.read(RING_WINDOW | {4'h0, OFFSET_CTRL}, value);
+    if (value[0] !== 1'b1)
+      report_error("core_reset: the commit was no longer pending when the third reset came");
+    core_reset_in_traffic(RESET_NS, 0);
+    start = $realtime;
+    do
+      ring.read(RING_WINDOW | {4'h0, OFFSET_CTRL}, value);
+    while (value[0] !== 1'b0 && $realtime - start <= TRANSFER_WINDOW_NS);
+    $display("[%0t] CTRL reads %h after the core reset that met a pending commit", $realtime, value);
+    if (value[0] !== 1'b0)
+      report_error($sformatf("CTRL still reads 1 %0.0f ns after a core reset that met a pending commit",
+                             TRANSFER_WINDOW_NS));
+  endtask
+
+  // rst_n in mid-packet, then at a packet boundary with the clock stopped, both mid-frame, and
+  // last in mid-packet while a commit is pending
   task automatic test_core_reset();
     int unsigned targets [2];
     int unsigned frame;
     int unsigned first;
     int unsigned last;
+    int unsigned pending_commit;
     if (frame_header.size() < 5)
       stop_fail("core_reset: the case needs five frames or more");
+    pending_commit = 0;
+    for (int unsigned i = frame_header[0]; i < step_total; i++)
+      if (step_cmd(i) == CMD_WRITE && is_commit(step_data(i)[47:32], step_data(i)[31:0]))
+        pending_commit = i;
+    if (pending_commit <= frame_header[3])
+      stop_fail("core_reset: the case needs a commit inside a frame after the fourth");
     for (int n = 0; n < 2; n++) begin
       frame = 1 + 2 * n;
       first = frame_header[frame];
@@ -795,9 +826,11 @@ module evenlode_rvd_tb;
           if (s_axis_tvalid !== 1'b1)
             $display("[%0t] note: no beat on offer in the first cycle after the core reset", $realtime);
         end
+        wait (step_index > pending_commit);
+        core_reset_in_pending_commit();
       end
     join
-    if (core_resets != 2)
+    if (core_resets != 3)
       report_error("core_reset: a reset point was never reached");
   endtask
 
@@ -1023,6 +1056,11 @@ module evenlode_rvd_tb;
         sink.stall_percent = 15;
       end
       "commit": ;
+      "contention": begin
+        source.gap_percent = 5;
+        source.gap_max = 2;
+        sink.stall_percent = 8;
+      end
       "core_reset", "ring_reset": begin
         source.gap_percent = 10;
         source.gap_max = 3;
@@ -1048,6 +1086,7 @@ module evenlode_rvd_tb;
       "errors": test_play_with_ring_traffic(7);
       "geometry": test_play_with_ring_traffic(8);
       "commit": test_commit();
+      "contention": test_play_with_ring_traffic(9);
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       default: test_reset_sweep();
