@@ -9,15 +9,15 @@ EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildca
           $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
           $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 EQ_RESET_CYCLES ?= 8
-EQ_INPUTS = $(NETLIST) $(SYNTH_OUTPUTS) $(SYNTH_DIR)/hints/ladder.txt tools/eqcheck.mk tools/eqcheck_netlist.tcl \
+EQ_INPUTS = $(NETLIST) $(SYNTH_OUTPUTS) $(SYNTH_DIR)/hints/ladder.txt tools/equivalence.mk tools/eqcheck_netlist.tcl \
   tools/eqcheck_verdict.py
 
 # A pass takes about a minute at 8 threads, so a job that runs out of 15 minutes in CI
 # has stalled and ends as undecided, which fails.
 EQ_BUDGET_S ?= 900
 
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/pass
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/pass
 
 $(eval $(call content_stamp,eqcheck_$(EQ_NAME),$(EQ_INPUTS),reset=$(EQ_RESET_CYCLES) budget=$(EQ_BUDGET_S) $(EQUIV_VERSION)))
 $(STAMP_DIR)/eqcheck_$(EQ_NAME).sha: $(NETLIST) $(SYNTH_OUTPUTS)
