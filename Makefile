@@ -95,7 +95,7 @@ $(BENCH_DIR)/pass: $(STAMP_DIR)/bench.sha
 	exit $$failed
 	@touch $@
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include flow/layout.mk
 include flow/scan.mk
 include flow/finish.mk

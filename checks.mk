@@ -35,10 +35,18 @@ ci-routed: ci-placed
 	$(MAKE) final
 	$(CHECK) slack python3 scripts/check_slack.py $(FINAL_FIGURES) 6_final 6_eco_before
 	$(MAKE) scan-netlist SCAN_STAGE=6_final
-	$(CHECK) eqcheck $(MAKE) eqcheck NETLIST=$(SCAN_DIR)/6_final.v
+	$(CHECK) equivalence $(MAKE) equivalence NETLIST=$(SCAN_DIR)/6_final.v
 
-# own checks on the final layout, each listed in signoff/pending when it misses
+# own checks on the final layout; a miss is listed in tests/misses
+# Their stamps are removed first, so that every check runs again on this layout and its
+# result stands in the log even where its inputs are unchanged.
+own-checks: NETLIST = $(SCAN_DIR)/6_final.v
 own-checks: final gds
+	$(MAKE) scan-netlist SCAN_STAGE=6_final
+	rm -f $(addprefix $(LAYOUT_DIR)/,check_floorplan.ok check_removed_layers.ok check_strap_share.ok \
+	  check_keepout.ok check_clock.ok) $(SCAN_DIR)/shift_6_final.pass $(SCAN_DIR)/reset_x_rtl.pass $(SCAN_DIR)/reset_x_6_final.pass \
+	  $(EQ_DIR)/pass
+	$(CHECK) seven-layer tclsh scripts/check_seven_layer.tcl $(KIT) $(TECH_DIR)
 	$(CHECK) slack python3 scripts/check_slack.py $(FINAL_FIGURES) 6_final 6_eco_before
 	$(CHECK) check-vt $(MAKE) check-vt VT_NETLIST=$(SCAN_DIR)/6_final.v
 	$(CHECK) check-floorplan $(MAKE) check-floorplan
@@ -48,7 +56,8 @@ own-checks: final gds
 	$(CHECK) check-clock $(MAKE) check-clock
 	$(CHECK) scan-shift $(MAKE) scan-shift-sim SCAN_STAGE=6_final
 	$(CHECK) reset-x $(MAKE) reset-x-sim
-	$(CHECK) eqcheck $(MAKE) eqcheck NETLIST=$(SCAN_DIR)/6_final.v
+	$(CHECK) reset-x-netlist $(MAKE) reset-x-sim RESET_X_NETLIST=$(SCAN_DIR)/6_final.v
+	$(CHECK) equivalence $(MAKE) equivalence NETLIST=$(SCAN_DIR)/6_final.v
 
 # every level from a clean checkout to GDS, then the whole sign-off and the own checks
 signoff: tech
@@ -65,3 +74,5 @@ SIGNOFF_JOBS ?= 6
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+include tests/negative/negative.mk

@@ -34,6 +34,8 @@ $(addprefix $(LAYOUT_DIR)/,$(4)) &: $(LAYOUT_DIR)/$(1).inputs
 	@start=$$$$(date +%s); \
 	$(FINISH_ENV) $(5) $$(PNR) $(2) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/logs/$(1).log
+	@# an output that the stage leaves unchanged would otherwise look out of date
+	@touch $(addprefix $(LAYOUT_DIR)/,$(4))
 	@grep -h '^figure' $(LAYOUT_DIR)/logs/$(1).log | grep -E '_(wns|tns)_|overflow|violations|seconds|peak_mb' || true
 endef
 

@@ -25,8 +25,11 @@ set clock_slew_limits {}
 rename set_max_transition set_max_transition_as_read
 proc set_max_transition {args} {
   global clock_slew_limits
-  set objects [lindex $args end]
-  set value [lindex $args end-1]
+  set words [lsearch -all -inline -not -regexp $args {^-[a-z_]+$}]
+  if {[llength $words] != 2 || ![string is double -strict [lindex $words 0]]} {
+    error "set_max_transition $args: expected a value and objects"
+  }
+  lassign $words value objects
   if {"-clock_path" in $args} {
     foreach clock $objects {
       set name [get_name $clock]
@@ -98,6 +101,10 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
   }
 }
 puts "mode $mode: [dict size $port_registers] registers on port paths"
+if {![dict size $port_registers]} {
+  verdict 0 "$mode: no register found on the paths of the data ports"
+}
+set reached {}
 
 # skew, insertion delay and port registers against the mean
 foreach clock [all_clocks] {
@@ -155,11 +162,19 @@ foreach clock [all_clocks] {
       puts [format "clock %-8s %-5s %-5s SRAM clock pins %d, %.1f to %.1f ps from the mean" \
         $name $mode $corner [llength $macro_times] [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
     }
+    dict incr reached $corner $counted
     if {$counted} {
       verdict [expr {$over == 0}] [format "%s %s %s: %d port registers, farthest %.1f ps from the mean (%s), %d over %s ps" \
         $name $mode $corner $counted $worst $worst_pin $over $port_register_window]
     }
   }
+}
+
+# A port register that no tree reaches, or whose arrival can't be read, would go unjudged.
+foreach corner [dict keys $corners] {
+  set count [expr {[dict exists $reached $corner] ? [dict get $reached $corner] : 0}]
+  verdict [expr {$count == [dict size $port_registers]}] \
+    "$mode $corner: $count of [dict size $port_registers] port registers have a clock arrival"
 }
 
 # slew at every pin of the tree, where the SDC limits it
@@ -201,10 +216,16 @@ dict for {name limit} $clock_slew_limits {
     set worst 0.0
     set worst_pin ""
     set over 0
+    set unread {}
     dict for {pin_name pin} $pins {
       with_output_to_variable text [list report_slews -corner $corner -digits 3 $pin]
+      set pairs [regexp -all -inline {([\d.]+):([\d.]+)} $text]
+      if {![llength $pairs]} {
+        lappend unread $pin_name
+        continue
+      }
       set slew 0.0
-      foreach {pair early late} [regexp -all -inline {([\d.]+):([\d.]+)} $text] {
+      foreach {pair early late} $pairs {
         set slew [expr {max($slew, $early, $late)}]
       }
       if {$slew > $limit} {
@@ -217,6 +238,7 @@ dict for {name limit} $clock_slew_limits {
     }
     verdict [expr {$over == 0}] [format "%s %s %s: %d tree pins, largest slew %.1f ps (%s), %d over %s ps" \
       $name $mode $corner [dict size $pins] $worst $worst_pin $over $limit]
+    verdict [expr {![llength $unread]}] "$name $mode $corner: slew read at [expr {[dict size $pins] - [llength $unread]}] of [dict size $pins] tree pins [lrange $unread 0 4]"
   }
 }
 

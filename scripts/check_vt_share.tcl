@@ -23,15 +23,20 @@ close $channel
 # instance masters from DEF components or from a structural netlist
 set masters {}
 if {[string match *.def $path] || [string match *.def.gz $path]} {
-    if {![regexp {\nCOMPONENTS\s+\d+\s*;(.*?)\nEND COMPONENTS} $text -> components]} {
+    if {![regexp {\nCOMPONENTS\s+(\d+)\s*;(.*?)\nEND COMPONENTS} $text -> declared components]} {
         puts "FAIL $path has no COMPONENTS section"
         exit 1
     }
     foreach {match master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} $components] {
         lappend masters $master
     }
+    if {[llength $masters] != $declared} {
+        puts "FAIL $path declares $declared components, [llength $masters] were read"
+        exit 1
+    }
 } else {
-    foreach {match master} [regexp -all -inline -line {^\s+([A-Za-z][A-Za-z0-9_]*)\s+\\?\S+\s*\($} $text] {
+    # the first pin may follow on the same line, as the router's netlists have it
+    foreach {match master} [regexp -all -inline -line {^\s+([A-Za-z][A-Za-z0-9_]*)\s+\\?\S+\s*\(} $text] {
         lappend masters $master
     }
 }

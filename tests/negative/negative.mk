@@ -1,0 +1,135 @@
+NEGATIVE_DIR = build/negative
+NEGATIVE_FROM ?= $(LAYOUT_DIR)
+NEGATIVE_EXPECT = tests/negative/expect_fail.sh
+NEGATIVE_CASES = seven-layer-removed seven-layer-changed layers straps vt floorplan keepout clock slack \
+  scan-shift reset-x equivalence
+
+# The checks run on the technology and synthesis as they are, and their stamps are kept
+# apart, so that a bad input never starts a rebuild or changes the stamps of the real runs.
+NEGATIVE_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) STAMP_DIR=$(NEGATIVE_DIR)/stamps \
+  $(addprefix -o ,$(TECH_FILES) $(SYNTH_OUTPUTS))
+
+.PHONY: check-negatives negative-scan-netlist $(addprefix negative-,$(NEGATIVE_CASES))
+
+check-negatives:
+	@passed=0; failed=0; start=$$(date +%s); \
+	for case in $(NEGATIVE_CASES); do \
+	  if $(MAKE) --no-print-directory negative-$$case; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-negatives: bad inputs from $(NEGATIVE_FROM), $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# files of the good layout
+define negative_need
+@for file in $(1); do \
+  test -s $$file || { echo "negative: $$file is missing, so no bad input can be made from it"; exit 1; }; \
+done
+endef
+
+# a layout run whose log keeps the tool's output and whose own lines are shown
+define negative_run
+@$(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+@grep '^bad_' $(2)
+endef
+
+# technology
+negative-seven-layer-removed negative-seven-layer-changed: negative-seven-layer-%:
+	@tclsh tests/negative/bad_tech.tcl $* $(KIT) $(TECH_DIR) $(NEGATIVE_DIR)/tech_$*
+	@$(NEGATIVE_EXPECT) seven-layer-$* $(NEGATIVE_DIR)/tech_$*.log \
+	  -e '^FAIL asap7_tech_7m.lef: changed or added: LAYER $(if $(filter removed,$*),V9,M3)' -e 'seven-layer check: [0-9]+ faults' \
+	  -- tclsh scripts/check_seven_layer.tcl $(KIT) $(NEGATIVE_DIR)/tech_$*
+
+# GDS
+negative-layers:
+	$(call negative_need,$(NEGATIVE_FROM)/6_final.gds)
+	@mkdir -p $(NEGATIVE_DIR)/layers/reports
+	$(call negative_run,$(KLAYOUT) -b -rd good=$(NEGATIVE_FROM)/6_final.gds -rd bad=$(NEGATIVE_DIR)/layers/6_final.gds \
+	  -rd kit_lyt=$(FINISH_KIT_LYT) -r tests/negative/bad_gds.py,$(NEGATIVE_DIR)/layers/bad.log)
+	@$(NEGATIVE_EXPECT) layers $(NEGATIVE_DIR)/layers.log \
+	  -e '^V9 \(layer [0-9]+\): [1-9][0-9]* shapes' -e '^Pad .*: [1-9][0-9]* shapes' -e '^FAIL ' \
+	  -- $(NEGATIVE_MAKE) check-layers LAYOUT_DIR=$(NEGATIVE_DIR)/layers -o $(NEGATIVE_DIR)/layers/6_final.gds
+
+# final database
+# The copied straps sit half the M6 strap pitch (5.376 um) beside the grid's own.
+negative-straps:
+	$(call negative_need,$(NEGATIVE_FROM)/6_final.odb)
+	@mkdir -p $(NEGATIVE_DIR)/straps/reports
+	$(call negative_run,GOOD_DB=$(NEGATIVE_FROM)/6_final.odb BAD_DB=$(NEGATIVE_DIR)/straps/6_final.odb STRAP_SHIFT_UM=2.688 \
+	  $(PNR) tests/negative/bad_straps.tcl,$(NEGATIVE_DIR)/straps/bad.log)
+	@$(NEGATIVE_EXPECT) straps $(NEGATIVE_DIR)/straps.log -e '^FAIL  M6: .*limit 30%' \
+	  -- $(NEGATIVE_MAKE) check-straps LAYOUT_DIR=$(NEGATIVE_DIR)/straps -o $(NEGATIVE_DIR)/straps/6_final.odb
+
+negative-keepout:
+	$(call negative_need,$(NEGATIVE_FROM)/6_final.odb)
+	@mkdir -p $(NEGATIVE_DIR)/keepout/reports
+	$(call negative_run,GOOD_DB=$(NEGATIVE_FROM)/6_final.odb BAD_DB=$(NEGATIVE_DIR)/keepout/6_final.odb \
+	  $(PNR) tests/negative/bad_keepout.tcl,$(NEGATIVE_DIR)/keepout/bad.log)
+	@$(NEGATIVE_EXPECT) keepout $(NEGATIVE_DIR)/keepout.log \
+	  -e '^FAIL  1 cells in the keep-out, such as: negative_keepout_buffer' -e '^FAIL  1 wires in the keep-out' \
+	  -- $(NEGATIVE_MAKE) check-keepout LAYOUT_DIR=$(NEGATIVE_DIR)/keepout -o $(NEGATIVE_DIR)/keepout/6_final.odb
+
+# The functional constraints with a clock-path slew limit of 20 ps on the ring clock, whose
+# tree exceeds it at the slow corner. The core clock's tree has too many pins to walk here.
+negative-clock:
+	$(call negative_need,$(NEGATIVE_FROM)/6_final.odb constraints/func.sdc)
+	@mkdir -p $(NEGATIVE_DIR)/clock/reports
+	@ln -sf $(abspath $(NEGATIVE_FROM))/6_final.odb $(NEGATIVE_DIR)/clock/6_final.odb
+	@{ cat constraints/func.sdc; echo 'set_max_transition 20 -clock_path [get_clocks ring_clk]'; } > $(NEGATIVE_DIR)/clock/func.sdc
+	@echo "bad_sdc: $(NEGATIVE_DIR)/clock/func.sdc limits the ring clock's tree slew to 20 ps"
+	@$(NEGATIVE_EXPECT) clock $(NEGATIVE_DIR)/clock.log -e '^FAIL  ring_clk func slow: .* [1-9][0-9]* over 20 ps' \
+	  -- $(NEGATIVE_MAKE) check-clock LAYOUT_DIR=$(NEGATIVE_DIR)/clock FINISH_MODES=func:$(NEGATIVE_DIR)/clock/func.sdc \
+	  -o $(NEGATIVE_DIR)/clock/6_final.odb
+
+# placed design: every x1 scan flop of the floorplan grown to x4
+negative-floorplan:
+	$(call negative_need,$(NEGATIVE_FROM)/2_floorplan.def $(NEGATIVE_FROM)/3_place.def)
+	@mkdir -p $(NEGATIVE_DIR)/floorplan/reports
+	@tclsh tests/negative/bad_floorplan.tcl $(NEGATIVE_FROM)/2_floorplan.def $(NEGATIVE_DIR)/floorplan/2_floorplan.def
+	@ln -sf $(abspath $(NEGATIVE_FROM))/3_place.def $(NEGATIVE_DIR)/floorplan/3_place.def
+	@$(NEGATIVE_EXPECT) floorplan $(NEGATIVE_DIR)/floorplan.log -e '^FAIL  start utilization' \
+	  -- $(NEGATIVE_MAKE) check-floorplan LAYOUT_DIR=$(NEGATIVE_DIR)/floorplan \
+	  -o $(NEGATIVE_DIR)/floorplan/2_floorplan.def -o $(NEGATIVE_DIR)/floorplan/3_place.def
+
+negative-slack:
+	$(call negative_need,$(NEGATIVE_FROM)/reports/6_final.figures)
+	@mkdir -p $(NEGATIVE_DIR)/slack
+	@tclsh tests/negative/bad_figures.tcl $(NEGATIVE_FROM)/reports/6_final.figures $(NEGATIVE_DIR)/slack/6_final.figures
+	@$(NEGATIVE_EXPECT) slack $(NEGATIVE_DIR)/slack.log -e '^negative slack: 6_final_setup_wns_slow_ns -0.012' \
+	  -- python3 scripts/check_slack.py $(NEGATIVE_DIR)/slack/6_final.figures 6_final 6_eco_before
+
+# netlists from the good layout's scan netlist, written here and not into SCAN_DIR
+negative-scan-netlist:
+	$(call negative_need,$(NEGATIVE_FROM)/6_final.odb)
+	@$(NEGATIVE_MAKE) scan-netlist SCAN_STAGE=6_final LAYOUT_DIR=$(NEGATIVE_FROM) SCAN_DIR=$(NEGATIVE_DIR)/scan \
+	  -o $(NEGATIVE_FROM)/6_final.odb
+
+negative-vt: negative-scan-netlist
+	@mkdir -p $(NEGATIVE_DIR)/vt
+	@tclsh tests/negative/bad_netlist.tcl slvt $(NEGATIVE_DIR)/scan/6_final.v $(NEGATIVE_DIR)/vt/6_final.v
+	@$(NEGATIVE_EXPECT) vt $(NEGATIVE_DIR)/vt.log -e '^FAIL SLVT share' \
+	  -- $(NEGATIVE_MAKE) check-vt VT_NETLIST=$(NEGATIVE_DIR)/vt/6_final.v
+
+negative-scan-shift: negative-scan-netlist
+	$(call negative_need,$(NEGATIVE_FROM)/scan_chains.tsv)
+	@mkdir -p $(NEGATIVE_DIR)/scan_cut
+	@tclsh tests/negative/bad_netlist.tcl cut $(NEGATIVE_DIR)/scan/6_final.v $(NEGATIVE_DIR)/scan_cut/6_final_cut.v
+	@$(NEGATIVE_EXPECT) scan-shift $(NEGATIVE_DIR)/scan_cut.log \
+	  -e '^chain +[0-9]+ .* [1-9][0-9]* mismatches' -e 'SCAN SHIFT FAIL' \
+	  -- $(NEGATIVE_MAKE) scan-shift-sim SCAN_NETLIST=$(NEGATIVE_DIR)/scan_cut/6_final_cut.v \
+	  SCAN_CHAINS=$(NEGATIVE_FROM)/scan_chains.tsv SCAN_DIR=$(NEGATIVE_DIR)/scan_cut -o $(NEGATIVE_FROM)/scan_chains.tsv
+
+# A difference is found by a search from reset, which took 824 s and 961 s against the usual
+# 900 s budget on R05 at 4 threads, so the bad netlist gets more time to end in a verdict.
+negative-equivalence: negative-scan-netlist
+	@mkdir -p $(NEGATIVE_DIR)/equivalence
+	@tclsh tests/negative/bad_netlist.tcl swap $(NEGATIVE_DIR)/scan/6_final.v $(NEGATIVE_DIR)/equivalence/6_final_swap.v
+	@$(NEGATIVE_EXPECT) equivalence $(NEGATIVE_DIR)/equivalence.log -e 'FAIL, .*differs from the RTL' \
+	  -- $(NEGATIVE_MAKE) equivalence NETLIST=$(NEGATIVE_DIR)/equivalence/6_final_swap.v \
+	  EQ_DIR=$(realpath build)/negative/equivalence/job EQ_BUDGET_S=1800
+
+# RTL: a copy of the preview output stage whose m_tlast keeps its value through reset
+negative-reset-x:
+	@tclsh tests/negative/bad_rtl.tcl $(RTL_LIST) $(NEGATIVE_DIR)/reset_x
+	@$(NEGATIVE_EXPECT) reset-x $(NEGATIVE_DIR)/reset_x.log -e '^clk outputs unknown in [1-9][0-9]* of' -e 'RESET X FAIL' \
+	  -- $(NEGATIVE_MAKE) reset-x-sim RESET_X_FILES=$(NEGATIVE_DIR)/reset_x/files.f SCAN_DIR=$(NEGATIVE_DIR)/reset_x
