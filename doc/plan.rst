@@ -229,9 +229,59 @@ The crossings are the two resets, the commit request and its echo, the core's re
 active-set load (qualified by the synchronized request) and the status snapshot (qualified by its own
 request and acknowledge). Each crossing has a bounded delay in the constraints.
 
+The clock trees are built at the slow corner from ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` buffers of
+the LVT flavour under a ``BUFx24`` root, routed on M5 and M6, with an aim of 30 ps skew and 50 ps
+slew at the registers. The clock-tree step of run R05 reported these trees, with estimated wires at
+SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R05)
+     - ``clk``
+     - ``ring_clk``
+   * - Sinks
+     - 26,287
+     - 1,179
+   * - Buffers (leaf buffers)
+     - 1,263 (1,048)
+     - 57 (48)
+   * - Levels
+     - 11 to 14
+     - 7 to 8
+   * - Insertion delay
+     - 354.4 to 376.6 ps
+     - 238.8 to 249.3 ps
+   * - Skew
+     - 22.2 ps
+     - 10.5 ps
+   * - Largest slew at a register
+     - 44.2 ps
+     - 41.6 ps
+   * - Clock wire
+     - 76,427 um
+     - 4,415 um
+
+The clock gates are reached early, up to 236.9 ps before the last register of ``clk`` and 45.5 ps
+before that of ``ring_clk``. The flow's skew report counts that as skew, so it gives 273.5 ps for
+``clk`` on R05's routed database, from ``demosaic_linger[2]`` to the gate ``u_demosaic_gate``.
+R05's sign-off measured a mean ``clk`` arrival of 358.3 ps at SS, a clock skew of 36.9 ps and a
+largest clock slew of 34.0 ps at TT.
+
+Each of the 23 SRAM clock pins (one on every macro, and a write and a read clock on each register
+file) is joined to the register tree after the tree is built. It is driven by its own copy of the
+buffer one level above the leaf buffer of its nearest launching flop, on the same net, so it sees the
+clock up to one stage ahead of its flops, which spares hold buffers on its inputs.
+``scripts/report_sram_clocks.tcl`` on R05's final database, with the flow's own parasitics, found all
+23 pins on nets of the register tree. At SS they arrive from 46.5 ps before to 3.9 ps after the mean
+of their launching flops, whose mean over the whole tree is 358.0 ps. At FF the range is 27.9 ps
+before to 3.3 ps after, against a mean of 227.8 ps.
+
 Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``), each in one clock domain,
 balanced within the domain, and never ending on a synchronizer's first stage. Clock gates are the kit's
-integrated clock gate behind ``rvd_clock_gate`` with ``scan_en`` on the test enable.
+integrated clock gate behind ``rvd_clock_gate`` with ``scan_en`` on the test enable. As built in R05,
+the 15 ``clk`` chains hold 1,751 to 1,753 flops each and the ``ring_clk`` chain 1,177. The four
+synchronizer flops with an asynchronous clear are the only flops off the chains.
 
 Floorplan
 ---------
@@ -239,7 +289,27 @@ Floorplan
 The outline is a rectangle about 1.6 times as wide as tall. The core area is the cell area after scan
 insertion plus the macro area, divided by the starting utilization of 58%, plus the 30 x 30 um keep-out
 at the south-east corner for the chip's process monitor. The starting utilization is below the usual
-figure because M8 and M9 are gone. The outline figures of the current floorplan are in the README.
+figure because M8 and M9 are gone. In run R05 the cells after scan insertion took 18,696.2 um2 and the
+macros 21,471.5 um2, which gives (18,696.2 + 21,471.5) / 0.58 + 900 = 70,155 um2. At an aspect of 1.6,
+rounded to whole rows and sites, the core came out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R05)
+     - Value
+   * - Core
+     - 335.016 x 209.520 um, 70,192.6 um2, from (2.160, 2.160)
+   * - Die, with a 2.160 um margin
+     - 339.336 x 213.840 um, 72,563.6 um2 (goal at most 74,000 um2), aspect 1.587
+   * - Keep-out
+     - (307.176, 2.160) to (337.176, 32.160) in the core, widened to the die edges
+   * - Starting utilization without the keep-out
+     - 58.46%
+   * - Lane strip width
+     - 46.170 um, from x = 42.160 to 273.010
+   * - Gap between macro pairs
+     - 11.664 um
 
 ::
 
@@ -248,7 +318,7 @@ figure because M8 and M9 are gone. The outline figures of the current floorplan 
    | ring   | E0 ch E1 | E2 ch E3 | B0 ch B2 | B1 ch B3  (84 um)  |      |
    | node   |                                                    |      |
    +--------+--------------------------------------+-------------+------+
-   | dis-   | lane strips, about 40 um wide each   | demosaic and       |
+   | dis-   | five lane strips, 46.2 um wide each  | demosaic and       |
    | patch  | register file above                  | output slice       |
    |        | coded-tile SRAM at the south edge    +----------+         |
    |        |                                      | keep-out |         |
@@ -256,14 +326,68 @@ figure because M8 and M9 are gone. The outline figures of the current floorplan 
    south: clock, reset and scan pins (not below the keep-out)
 
 The eight 84 um macros stand in one row along the north edge, in pairs whose pin edges face a shared
-channel of about 12 um. The pins of every fakeram are on its left edge, so the left macro of each pair
-is mirrored about its vertical axis. Each channel holds the pair's write registers and read
-multiplexers. The reorder pairs stand at the east end, above the demosaic, because they carry the
-widest traffic. The edge-row pairs are west of them and reach the demosaic over two 128-bit paths along
-the south side of the macro row, since M6 is the only horizontal layer over the macros. The lanes are
-vertical strips, each with its coded-tile SRAM at the south edge and its register file above it. The
-dispatcher sits at the west edge at mid height, and its 64-bit load bus has one register stage at the
-middle strip. The keep-out holds no cell, row, wire or strap on any layer.
+channel of 12 um. The pins of every fakeram are on its left edge, so the left macro of each pair is
+mirrored about its vertical axis. Each channel holds the pair's write registers and read
+multiplexers. The row starts 40 um from the west edge of the core, above the ring node, and ends
+12.1 um short of the east edge. The reorder pairs stand at the east end, above the demosaic, because
+they carry the widest traffic. The edge-row pairs are west of them and reach the demosaic over two
+128-bit paths along the south side of the macro row, since M6 is the only horizontal layer over the
+macros. The lanes are vertical strips, each with its coded-tile SRAM at the south edge and its
+register file above it, both against the east side of the strip. The dispatcher sits at the west edge
+at mid height, and its 64-bit load bus has one register stage at the middle strip. The demosaic takes
+the 64.2 um east of the lanes, above and west of the keep-out. The keep-out holds no cell, row, wire or
+strap on any layer.
+
+The macros stand as follows in R05's final DEF. The position is the lower-left corner of the placed
+macro. MY is mirrored about the vertical axis (``FN`` in the DEF), and R0 is unturned (``N``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Role
+     - x, y (um)
+     - Orientation
+   * - ``u_demosaic.u_edge_rows.g_macro[0].u_sram.u_macro``
+     - edge row E0, ``fakeram7_256x256``
+     - 42.160, 127.680
+     - MY
+   * - ``u_demosaic.u_edge_rows.g_macro[1].u_sram.u_macro``
+     - edge row E1, ``fakeram7_256x256``
+     - 87.410, 127.680
+     - R0
+   * - ``u_demosaic.u_edge_rows.g_macro[2].u_sram.u_macro``
+     - edge row E2, ``fakeram7_256x256``
+     - 132.324, 127.680
+     - MY
+   * - ``u_demosaic.u_edge_rows.g_macro[3].u_sram.u_macro``
+     - edge row E3, ``fakeram7_256x256``
+     - 177.574, 127.680
+     - R0
+   * - ``u_reorder.u_pair0.u_bank_low.u_macro``
+     - reorder bank B0, ``fakeram_256x128``
+     - 222.488, 127.680
+     - MY
+   * - ``u_reorder.u_pair0.u_bank_high.u_macro``
+     - reorder bank B2, ``fakeram_256x128``
+     - 251.208, 127.680
+     - R0
+   * - ``u_reorder.u_pair1.u_bank_low.u_macro``
+     - reorder bank B1, ``fakeram_256x128``
+     - 279.592, 127.680
+     - MY
+   * - ``u_reorder.u_pair1.u_bank_high.u_macro``
+     - reorder bank B3, ``fakeram_256x128``
+     - 308.312, 127.680
+     - R0
+   * - ``u_lane[i].u_payload.u_macro``, i = 0 to 4
+     - coded tile of lane i, ``fakeram_256x64``
+     - 71.610 + 46.170 i, 2.160
+     - R0
+   * - ``u_lane[i].u_coefficients.u_macro``, i = 0 to 4
+     - coefficients of lane i, ``fakeregfile_64x64``
+     - 79.970 + 46.170 i, 44.160
+     - R0
 
 Pins
 ----
@@ -275,30 +399,70 @@ Pins
      - Edge
      - Budget in ``func``
    * - ``s_axis_*``
-     - west
+     - west, about 25 to 103 um above the core's south edge
      - 380 ps input and output delay
    * - ``m_axis_*``
-     - east, between the keep-out and the macro row (about 30 to 104 um)
+     - east, between the keep-out and the macro row (about 31 to 124 um)
      - 475 ps input and output delay
    * - ``ring_in_*``, ``ring_out_*``
-     - north, west part
+     - north, above the ring node
      - 4.5 ns
    * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_*``
      - south, not below the keep-out
      -
 
-There are 338 pins. The 132 preview pins fit the 74 um east span at about 0.56 um.
+There are 338 pins. The 132 preview pins are spread evenly over the east edge from 1 um above the
+keep-out to 2 um below the macro row, a span of 92.5 um, at a pitch of 0.706 um (R05), each on the
+nearest M4 track. The positions of every pin in R05 are listed in the integration notes.
 
 Power grid
 ----------
 
 M1 and M2 carry the cell rails. M5 straps run vertically and M6 straps horizontally at about the stock
-ASAP7 pitch. M7 straps run vertically, one of each net through every feed point, with more between
-them only where the drop needs it. Power arrives at M7 feed points on a 40 um pitch, which the sign-off
-configuration lists as the sources. Straps take at most 30% of the M6 and M7 tracks. M6 to M7 vias use
-a cut pitch that keeps V6 spacing. The grid stops short of the keep-out. Static drop must stay within
+ASAP7 pitch. M7 straps run vertically, one of each net through every feed column. The drop met its
+limit without more M7 straps between them. Power arrives at M7 feed points on a 40 um pitch, which
+the sign-off configuration lists as the sources. The grid stops short of the keep-out. As built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails, on the rows
+   * - M5
+     - vertical
+     - 0.216, 0.072 between the nets
+     - 5.376 for each net
+     - straps, reached from M2 and from the SRAMs' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.544, 0.096 between the nets
+     - 5.376 for each net
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 40 for each net, the nets 19.968 apart
+     - straps through the feed points
+
+The first strap of each layer is put on a track. M6 to M7 vias use a cut pitch of 0.34 x 0.08 um,
+which keeps V6 spacing. Every SRAM reaches the M5 straps from its M4 supply pins, and the grid step
+fails if one does not. There are no straps on M3 and M4.
+
+Straps may take at most 30% of the M6 and M7 tracks. The own strap check (``make check-straps``,
+``scripts/check_strap_share.tcl``) counts a track as taken over the length where a wire of least width
+would break the least spacing to a strap. On R05's final database it found 23.4% of the M6 track
+length taken (3,274 tracks, 78 strap shapes) and 3.0% of the M7 track length (5,235 tracks, 16 strap
+shapes). The grid step's own count of whole tracks gave 23.8% and 3.1%. Static drop must stay within
 3% per rail at the workload's power plus 6, 4, 1.5 and 1 mW for each 256x256, 256x128, 256x64 and
-64x64 SRAM.
+64x64 SRAM. R05's sign-off found 2.59% on ``VDD`` and 2.62% on ``VSS``.
 
 Technology
 ----------
