@@ -52,3 +52,12 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,468
+   * - R05 routing and record
+     - 151a724
+     - GDS, whole sign-off
+     - +17.6 (sign-off, SS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - 20,468
