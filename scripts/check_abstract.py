@@ -6,16 +6,7 @@
 import re
 import sys
 
-ORIENTATIONS = {
-    "N": lambda x, y: (x, y),
-    "S": lambda x, y: (-x, -y),
-    "W": lambda x, y: (-y, x),
-    "E": lambda x, y: (y, -x),
-    "FN": lambda x, y: (-x, y),
-    "FS": lambda x, y: (x, -y),
-    "FW": lambda x, y: (y, x),
-    "FE": lambda x, y: (-y, -x),
-}
+from def_orientation import TURNS as ORIENTATIONS
 
 
 def statements(text):

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from def_orientation import TURNS
+
 EDGE_ORDER = ["west", "east", "north", "south", "over the die"]
 BIT = re.compile(r"^(.*?)\\?\[(\d+)\\?\]$")
 POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -17,19 +19,9 @@ class DefError(Exception):
 # A shape is given relative to the pin's location and turned by its orientation.
 def place(box, origin, orientation):
     (x1, y1), (x2, y2) = box
-    turns = {
-        "N": lambda x, y: (x, y),
-        "S": lambda x, y: (-x, -y),
-        "W": lambda x, y: (-y, x),
-        "E": lambda x, y: (y, -x),
-        "FN": lambda x, y: (-x, y),
-        "FS": lambda x, y: (x, -y),
-        "FW": lambda x, y: (y, x),
-        "FE": lambda x, y: (-y, -x),
-    }
-    if orientation not in turns:
+    if orientation not in TURNS:
         raise DefError(f"unknown orientation {orientation}")
-    corners = [turns[orientation](x, y) for x, y in ((x1, y1), (x2, y2))]
+    corners = [TURNS[orientation](x, y) for x, y in ((x1, y1), (x2, y2))]
     xs = [origin[0] + x for x, _ in corners]
     ys = [origin[1] + y for _, y in corners]
     return min(xs), min(ys), max(xs), max(ys)
