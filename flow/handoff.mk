@@ -67,7 +67,7 @@ $(HANDOFF_GDS): $(HANDOFF_DIR)/stamps/gds.sha
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 # LEF abstract, held to the final DEF and the keep-out
-$(eval $(call handoff_inputs,abstract,$(HANDOFF_SESSION) flow/handoff_abstract.tcl scripts/check_abstract.py \
+$(eval $(call handoff_inputs,abstract,$(HANDOFF_SESSION) flow/handoff_abstract.tcl scripts/check_abstract.py scripts/def_orientation.py \
   $(LAYOUT_DIR)/6_final.def))
 $(HANDOFF_LEF): $(HANDOFF_DIR)/stamps/abstract.sha
 	$(call handoff_session,LEF abstract,flow/handoff_abstract.tcl,abstract,ABSTRACT=$(abspath $@))
