@@ -3,7 +3,7 @@ Integration notes
 
 Evenlode-RVD is delivered as one hard block, ``evenlode_rvd``, for ASAP7 with the metal stack cut to
 M1 to M7. The chip must route nothing of its own over the block on M1 to M7, and the block has no
-shape on M8, M9, V7 or V8.
+shape on M8, M9, V7, V8, V9 or Pad.
 
 Every figure in these notes names the run that made it. R05 is the layout of commit 151a724, built
 from a clean checkout, and its whole sign-off run. Every check of that run passed except the record
@@ -775,6 +775,30 @@ A layer map (``*.map``) of the kit would be cut the same way, but the installed 
 file with the kit's, unit by unit. It fails where a unit was changed or added, where a unit about a
 kept layer was dropped, or where a removed layer is still named, and the derived files are then
 deleted. On its own it runs as ``tclsh scripts/check_seven_layer.tcl KIT_DIR TECH_DIR``.
+
+Removed layers and strap shares
+-------------------------------
+
+The own checks measure these on the final database and GDS of R05 (``make own-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - R05
+   * - Shapes on M8, M9, V7, V8 and V9 in the GDS
+     - 0
+     - 0 on each
+   * - Shapes on Pad, which has no GDS layer in the kit (shapes on any layer the kit does not name)
+     - 0
+     - 0
+   * - M6 strap track share
+     - at most 30%
+     - 23.4% (78 straps over 3,274 tracks)
+   * - M7 strap track share
+     - at most 30%
+     - 3.0% (16 straps over 5,235 tracks)
 
 What was not checked
 --------------------
