@@ -68,7 +68,8 @@ signoff: tech
 	$(MAKE) own-checks
 	$(MAKE) signoff-run
 
-# SIGNOFF_FLAGS takes --record or --release
+# SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv, or --release, which compares
+# with it; the command refuses the two together
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 

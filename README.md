@@ -102,7 +102,7 @@ The project needs the ASAP7 kit and the flow scripts in `$FLOW_HOME`, the tools 
 | `make synth`, `make place`, `make final`, `make gds` | The flow, stage by stage; each stage reruns only when its inputs change |
 | `make own-checks` | The project's own checks on the final layout |
 | `make check-negatives` | Each own check on a bad input, where it must fail (about 20 minutes) |
-| `make signoff` | Everything from a clean checkout to GDS, the own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | Everything from a clean checkout to GDS, the own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` to write the record, or `--release` for the release bars, which compare with it) |
 | `make handoff` | The hand-off views from the final layout |
 | `make picture-units picture-final` | The pictures of the placed units and the routed layout |
 
