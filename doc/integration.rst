@@ -5,8 +5,10 @@ Evenlode-RVD is delivered as one hard block, ``evenlode_rvd``, for ASAP7 with th
 M1 to M7. The chip must route nothing of its own over the block on M1 to M7, and the block has no
 shape on M8, M9, V7, V8, V9 or Pad.
 
-Every figure in these notes names the run that made it. R05 is the layout of commit 151a724, built
-from a clean checkout, and its whole sign-off run. Every check of that run passed except the record
+Every figure in these notes names the run that made it. Release 1.0 is commit 9d72ba3, whose
+sign-off under the release bars (run R06, from a clean checkout) passed. R06 built the same layout as
+R05 and gave the same figures. R05 is the layout of commit 151a724, built from a clean checkout, and
+its whole sign-off run. Every check of that run passed except the record
 of the run itself. A few figures come from the earlier run R04 (commit e46efa9) and are marked so.
 Of the RTL and the scripts that build the layout, only the seven-layer set-up script and the GDS
 merge have changed since R04, and R05 has the same outline, pins, feed points, scan chains and

@@ -61,3 +61,12 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,468
+   * - R06 release 1.0
+     - 9d72ba3
+     - GDS, release sign-off, PASS
+     - +17.6 (sign-off, SS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - 20,468

@@ -15,11 +15,11 @@ layout is in `doc/layout_routed.png`. Both pictures are made by `make picture-un
 
 ## Status
 
-The figures below come from run R05, the layout and whole sign-off run of commit 151a724 from a clean
-checkout (records in `runs/`, figures in `runs/signoff.csv`). R05 passed 28 of the sign-off command's
-checks. Its one failure was the `record` row that still stood in `signoff/pending` after the run had
-written its figures; the row has since been removed and the pending list is empty. The design is not
-yet signed off: only a whole run that ends in SIGNOFF PASS signs it off.
+Release 1.0 is commit 9d72ba3 (tag `v1.0`). From a clean checkout of it, `make signoff` built the
+layout and passed the own checks, and the whole sign-off run under the release bars (run R06) ended
+in SIGNOFF PASS, with 29 checks passed and none open. The figures below come from R06 unless a row
+says otherwise (records in `runs/`; the recorded figures in `runs/signoff.csv` are R05's, which R06
+matched). The commits after 9d72ba3 change only documents, the record of R06 and the pictures.
 
 ### RTL freeze
 
@@ -30,7 +30,7 @@ row or a failing test) in its commit message and in its run record. There has be
 
 ## Targets and results
 
-| Target | Limit | Result (R05) | Source |
+| Target | Limit | Result (R06) | Source |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns | setup slack +17.6 ps | sign-off slack |
 | Hold at SS, TT and FF | 0 ps | +25.9, +13.7 and +7.4 ps | sign-off slack |
@@ -48,20 +48,18 @@ row or a failing test) in its commit message and in its run record. There has be
 | Keep-out, 30 x 30 um at the south-east corner | empty on every layer | empty | own check |
 | DRC and LVS | no error beyond a stock block's | pass | sign-off drc, lvs |
 | Routing on M1 to M7 | no open, short or violation | pass, 0 router violations | sign-off routing |
-| Testbench | every run passes | ten runs pass | sign-off bench |
+| Testbench | every run passes | eleven runs pass, and the gate-level runs | sign-off bench, gatesim |
 | Coverage | per the limits | 99.6% of lines, 99.0% of branches | sign-off coverage |
-| Mutants | per the limits | 90% of all, 90% of control | sign-off mutants |
+| Mutants | per the limits | 96.7% of all, 95% of control | sign-off mutants |
 | Power on the workload | reported | 141.8 mW, 99.9 mW of it in the SRAMs | sign-off power |
 | Cells | about 78,000 planned, corrected to about 103,000 | 102,967 | sign-off size |
 
 The hold margin at FF sits on scan-shift links and stream input paths; the record of R04 lists them
-and why the margin holds. The bench has an eleventh run (`contention`) since R05, and with it the
-mutant draw kills 96.7% of all and 95% of control mutants (run of the bench and mutant checks alone on
-commit fd5072e).
+and why the margin holds.
 
 ### Deliverable figures
 
-Measured on R05's final database and GDS by the own checks (`make own-checks`):
+Measured on R06's final database and GDS by the own checks of `make signoff`:
 
 | Figure | Limit | Result |
 |---|---|---|
@@ -72,23 +70,23 @@ Measured on R05's final database and GDS by the own checks (`make own-checks`):
 ## Closed and open
 
 Closed: the specification, the reference model and test cases; the frozen RTL; the self-checking
-testbench of eleven runs with coverage and mutants; the seven-layer technology set-up; constraints for
-both modes; the flow from synthesis through floorplan, scan stitching, clock trees, routing, the ECO
-stage and the GDS merge; every own check in `make signoff`, each seen to fail on a bad input
-(`make check-negatives`); the hand-off views (`make handoff`); routing sign-off on the seven-layer
-technology; a recorded sign-off run.
+testbench of eleven runs with coverage and mutants; the seven-layer technology set-up, which removes
+M8, M9, V7, V8 and also V9 and Pad; constraints for both modes; the flow from synthesis through
+floorplan, scan stitching, clock trees, routing, the ECO stage and the GDS merge; every own check in
+`make signoff`, each seen to fail on a bad input (`make check-negatives`); the hand-off views
+(`make handoff`), read once in a plain timing session; sign-off under the release bars (R06).
 
-Open:
+Open, and listed:
 
-- A whole sign-off run that ends in SIGNOFF PASS (release 1.0).
 - The four-state reset simulation passes on the RTL but not on the routed netlist, where the commit
   request and its echo, which have no reset by design, keep each other unknown from an unknown start.
   It is listed in `tests/misses`; two-valued gate-level runs from random start states pass.
-- Two mutants survive that the bench's documentation (`tb/README.rst`) argues are equivalent: the
-  lane clock gate's linger count and a reset of the demosaic's write delay.
+- Two mutants survive that `tb/README.rst` argues are equivalent, without proof: the lane clock
+  gate's linger count and a reset of the demosaic's write delay.
 - Not checked: the SRAMs have typical timing views only; the fast corner is extracted with the same
   RC tables as the slow one; the DRC deck runs on a sample of windows; no chip-level route has been
-  made to the abstract's pins. `doc/integration.rst` lists these in full.
+  made to the abstract's pins; there is no timing model of the shift mode. `doc/integration.rst`
+  lists these in full.
 
 ## Use
 
