@@ -430,14 +430,39 @@ This minimum is 4 ``ring_clk`` and 42 ``clk`` periods, and both clocks must
 run during a reset of minimum length. After both resets the active set holds
 the reset values.
 
+Each domain sees the other's internal reset through a two-flop synchronizer of
+its own. The two resets count as together while the ring side sees the core
+reset during its own internal reset, or the core side sees the ring reset
+during its own. The ring side then drops the commit request and the core side
+drops its echo, whatever their state, so that the handshake comes out of the
+resets idle and known even from an unknown start. Resets of minimum length
+that start in the same cycle always count as together. A transfer in flight
+when the resets meet is abandoned. Either the core loaded the active set
+before, from the unchanged shadow set, or it loads nothing for that transfer.
+The ring side applies the shadow reset values once the request and the
+synchronized echo are both low, and the core's reload request after its reset
+starts a new transfer from the shadow set as it then stands.
+
+A load never meets a shadow set that is changing. Within two ``ring_clk``
+cycles after a core reset, which is as long as the ring side may still see it,
+the block is empty and accepts no stream beat until its load, so a request
+that the core sees then is loaded, or echoed without a load, within three
+``clk`` cycles. The ring side changes the shadow set no earlier than one
+``ring_clk`` cycle after it drops the request.
+
+Release 1.0 differs only where the resets meet. Neither side sees the other's
+reset, so a transfer in flight completes through both resets as through each
+alone, and from an unknown start the request and the echo can keep each other
+unknown.
+
 The internal reset rises after the fourth rising clock edge that follows the
 rise of the pin, or after the fifth when the pin changes within the setup
 window of the first. The logic runs from the next edge, so the ring node
 handles a message presented at that edge. ``s_axis_tready`` rises one cycle
 later at the earliest, and only after the load that ends a core reset.
 
-A commit transfer that is in flight during a core reset still completes. The
-core's echo is not reset: it keeps following the synchronized request, and a
+A commit transfer that is in flight during a core reset alone still completes.
+The core's echo is not reset: it keeps following the synchronized request, and a
 request that the core has not yet answered is echoed without a load, during the
 reset or after it. The core's own reload request then starts a second transfer,
 which loads the active set from the unchanged shadow set. A ring read of CTRL
@@ -459,9 +484,11 @@ Demosaic read and lane write on one reorder     The read goes first and the writ
 bank                                            visible at the ports, so the order is free.
 Shadow write and active-set load                Cannot meet, since the shadow changes only while
                                                 request and echo are low.
-Ring reset and a transfer in flight             The transfer completes, then the reset values
+Ring reset alone and a transfer in flight       The transfer completes, then the reset values
                                                 apply.
-Core reset and a transfer in flight             The transfer completes after the reset.
+Core reset alone and a transfer in flight       The transfer completes after the reset.
+Both resets and a transfer in flight            The transfer is abandoned. The reload after the core
+                                                reset loads the shadow set again.
 Core reload request and a commit                One load serves both. A second transfer with the
                                                 same shadow values may follow.
 =============================================== =====================================================
