@@ -67,9 +67,10 @@ check-vt: $(VT_NETLIST)
 
 # testbench runs, each a test and an optional seed
 BENCH_TOP = evenlode_rvd_tb
+BENCH_LIST ?= tb/files.f
 BENCH_RUNS ?= workload random:1 random:2 long_symbols errors geometry commit contention core_reset ring_reset reset_sweep
-BENCH_FILES = $(shell sed -e 's:#.*::' -e 's://.*::' rtl/models.f tb/files.f)
-BENCH_INPUTS = $(RTL_LIST) rtl/models.f tb/files.f $(RTL_FILES) $(filter-out -% +% $$%,$(BENCH_FILES)) \
+BENCH_FILES = $(shell sed -e 's:#.*::' -e 's://.*::' rtl/models.f $(BENCH_LIST))
+BENCH_INPUTS = $(RTL_LIST) rtl/models.f $(BENCH_LIST) $(RTL_FILES) $(filter-out -% +% $$%,$(BENCH_FILES)) \
   $(sort $(wildcard tests/cases/*/*))
 
 bench: $(BENCH_DIR)/pass
@@ -84,7 +85,7 @@ $(BENCH_DIR)/pass: $(STAMP_DIR)/bench.sha
 	  test=$${run%%:*}; seed=; name=$$test; \
 	  if [ "$$test" != "$$run" ]; then seed="+seed=$${run#*:}"; name=$$test.$${run#*:}; fi; \
 	  log=$(BENCH_DIR)/$$name.log; \
-	  $(SIM_RUN) --cache $(BENCH_DIR)/cache -f $(RTL_LIST) -f rtl/models.f -f tb/files.f \
+	  $(SIM_RUN) --cache $(BENCH_DIR)/cache -f $(RTL_LIST) -f rtl/models.f -f $(BENCH_LIST) \
 	    --top $(BENCH_TOP) +test=$$test $$seed > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q -x 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "bench: $$name passed $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
@@ -101,5 +102,6 @@ include flow/scan.mk
 include flow/finish.mk
 include checks.mk
 include flow/handoff.mk
+include eco/eco1.mk
 
 FORCE:

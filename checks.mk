@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 CHECK = scripts/ci_step.sh
 FINAL_FIGURES = $(LAYOUT_DIR)/reports/6_final.figures
 
-.PHONY: ci ci-all ci-function ci-placed ci-early ci-routed signoff signoff-run own-checks model-check
+.PHONY: ci ci-all ci-function ci-placed ci-early ci-routed signoff signoff-1.0 signoff-1.1 signoff-run own-checks model-check
 
 ci: tech
 	$(MAKE) -j3 ci-all
@@ -59,14 +59,23 @@ own-checks: final gds
 	$(CHECK) reset-x-netlist $(MAKE) reset-x-sim RESET_X_NETLIST=$(SCAN_DIR)/6_final.v
 	$(CHECK) equivalence $(MAKE) equivalence NETLIST=$(SCAN_DIR)/6_final.v
 
-# every level from a clean checkout to GDS, then the whole sign-off and the own checks
+# Releases 1.0 and 1.1 from a clean checkout to GDS, then for each the own checks and the
+# whole sign-off, the two side by side
 signoff: tech
 	$(MAKE) final gds scan-netlist SCAN_STAGE=6_final
 	python3 scripts/write_power_sources.py $(LAYOUT_DIR)/feed_points.tsv build/power_sources.toml
 	cmp signoff/power_sources.toml build/power_sources.toml || \
 	  { echo "signoff/power_sources.toml is out of date: copy build/power_sources.toml"; exit 1; }
+	$(MAKE) eco1-gds eco1-netlist
+	$(MAKE) -j2 signoff-1.0 signoff-1.1
+
+signoff-1.0:
 	$(MAKE) own-checks
 	$(MAKE) signoff-run
+
+signoff-1.1:
+	$(MAKE) eco1-own-checks
+	$(MAKE) eco1-signoff-run
 
 # SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv, or --release, which compares
 # with it; the command refuses the two together
