@@ -149,3 +149,26 @@ eco1-signoff: tech
 
 eco1-signoff-run:
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# hand-off views of the ECO database, beside those of 1.0
+.PHONY: eco1-handoff eco1-handoff-sta
+
+handoff: eco1-handoff
+
+eco1-handoff: eco1-gds eco1-netlist
+	@$(ECO1_SUB) handoff-views
+
+eco1-handoff-sta:
+	@$(ECO1_SUB) handoff-sta
+
+# picture of the patch's cells in the routed ECO layout
+.PHONY: eco1-picture
+
+eco1-picture:
+	@mkdir -p $(PICTURE_DIR) $(ECO1_LAYOUT)/logs
+	@$(subst $(abspath $(ECO1_BASE_LAYOUT)),$(abspath $(ECO1_LAYOUT)),$(LAYOUT_ENV)) ECO_PATCH=$(abspath $(ECO1_PATCH)) \
+	  PICTURE_DIR=$(abspath $(PICTURE_DIR)) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_MARGIN=6 QT_QPA_PLATFORM=offscreen \
+	  timeout 900 $(filter-out -exit,$(OPENROAD_GUI)) scripts/picture_eco.tcl < /dev/null \
+	  > $(ECO1_LAYOUT)/logs/picture_eco.log 2>&1 || { tail -20 $(ECO1_LAYOUT)/logs/picture_eco.log; exit 1; }
+	@grep '^wrote' $(ECO1_LAYOUT)/logs/picture_eco.log
+	@$(PICTURE_CONVERT) $(PICTURE_DIR)/eco.png -colors 64 PNG8:$(PICTURE_DIR)/eco.png

@@ -28,9 +28,11 @@ HANDOFF_ENV = DESIGN=$(LAYOUT_DESIGN) LAYOUT_DIR=$(abspath $(HANDOFF_DIR)/work) 
   RCX_RULES=$(abspath $(FINISH_RCX)) PLATFORM_DIR=$(LAYOUT_PLATFORM) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
   THREADS=$(THREADS)
 
-.PHONY: handoff handoff-sta
+.PHONY: handoff handoff-views handoff-sta
 
-handoff: $(HANDOFF_DIR)/manifest.tsv
+handoff: handoff-views
+
+handoff-views: $(HANDOFF_DIR)/manifest.tsv
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done

@@ -1,0 +1,52 @@
+source [file join [file dirname [file normalize [info script]]] .. flow util.tcl]
+source $::env(ECO_PATCH)
+
+# the viewer stays open after an error, so every error ends the run here
+if {[catch {
+  read_lef $::env(TECH_LEF)
+  foreach flavor $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  read_def $results/6_final.def
+  set block [ord::get_db_block]
+
+  # the patch's cells, highlighted, in a window around them
+  set margin [dbu $::env(PICTURE_MARGIN)]
+  set bounds {}
+  foreach entry $eco_instances {
+    set inst [$block findInst [lindex $entry 0]]
+    if {$inst eq "NULL"} {
+      error "no cell [lindex $entry 0] in $results/6_final.def"
+    }
+    select -type Inst -name [$inst getName] -highlight 0
+    set box [$inst getBBox]
+    if {$bounds eq ""} {
+      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $bounds x0 y0 x1 y1
+      set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+  # each group is named after the register that it feeds
+  foreach register [lsort -unique [dict values $eco_anchors]] {
+    set box [[$block findInst $register] getBBox]
+    gui::add_label [um [$box xMax]] [um [$box yMax]] [regsub {\$.*} $register {}] center white 14
+  }
+  lassign $bounds x0 y0 x1 y1
+  set area [list [um [expr {$x0 - $margin}]] [um [expr {$y0 - $margin}]] [um [expr {$x1 + $margin}]] \
+    [um [expr {$y1 + $margin}]]]
+  # cells only, so that the highlighted patch stands out
+  set quiet [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Reset false} \
+    -display_option {{Instances/Physical/Fill cell} false}]
+  save_image -area $area -width $::env(PICTURE_WIDTH) {*}$quiet $::env(PICTURE_DIR)/eco.png
+  puts "wrote $::env(PICTURE_DIR)/eco.png of [llength $eco_instances] cells in $area"
+} message]} {
+  puts stderr $message
+  exit 1
+}
+exit
