@@ -403,8 +403,9 @@ Resets
 ------
 
 Each reset pin is synchronized to its own clock and then delayed by two more
-flops. The internal reset falls at once with the pin and rises four clock
-edges after it. ``s_axis_tready`` and ``m_axis_tvalid`` are low while
+flops. The internal reset falls at the second clock edge after the pin, or at
+the third when the pin falls within the setup window of the first, and rises
+four clock edges after the pin. ``s_axis_tready`` and ``m_axis_tvalid`` are low while
 ``rst_n`` or the internal core reset is low, and ``ring_out_valid`` while
 ``ring_rst_n`` or the internal ring reset is low, so no port completes a
 transfer while its logic is in reset, even with the clock stopped.
@@ -418,7 +419,9 @@ Reset            Min    Effect of the reset alone
                         transfer itself and accepts no stream beat until the active set is
                         loaded from the shadow set. The ring keeps working, and status reads
                         return the last snapshot until a new one arrives.
-``ring_rst_n``   40 ns  Messages arriving during the reset are lost. The shadow set and CTRL
+``ring_rst_n``   40 ns  Messages arriving during the reset are lost. A write taken in the one
+                        or two cycles before the internal reset falls still takes effect,
+                        although its message is lost. The shadow set and CTRL
                         take their reset values, and the status snapshot reads 0. If a
                         transfer is in flight when the reset is asserted, it completes with
                         the old shadow values and the reset values are applied when it ends,
@@ -427,33 +430,43 @@ Reset            Min    Effect of the reset alone
 ================ ====== ======================================================================
 
 This minimum is 4 ``ring_clk`` and 42 ``clk`` periods, and both clocks must
-run during a reset of minimum length. After both resets the active set holds
-the reset values.
+run during a reset of minimum length.
 
 Each domain sees the other's internal reset through a two-flop synchronizer of
-its own. The two resets count as together while the ring side sees the core
-reset during its own internal reset, or the core side sees the ring reset
-during its own. The ring side then drops the commit request and the core side
-drops its echo, whatever their state, so that the handshake comes out of the
-resets idle and known even from an unknown start. Resets of minimum length
-that start in the same cycle always count as together. A transfer in flight
-when the resets meet is abandoned. Either the core loaded the active set
-before, from the unchanged shadow set, or it loads nothing for that transfer.
-The ring side applies the shadow reset values once the request and the
-synchronized echo are both low, and the core's reload request after its reset
-starts a new transfer from the shadow set as it then stands.
+its own, two or three of its own clock cycles late, and each side acts on its
+own view. In every cycle of its internal reset in which the ring side sees the
+core reset, it drops the commit request and marks that a transfer is due. In
+every cycle of its internal reset in which the core side sees the ring reset,
+it drops its echo. Either drop abandons a transfer in flight. The core may
+have loaded the active set before, from the unchanged shadow set, or it loads
+nothing for that transfer. Once the ring side has left its reset and the
+synchronized echo is low, it raises the marked transfer itself, so that the
+active set takes the shadow set as it then stands. The ring side applies the
+shadow reset values before that, once the request and the synchronized echo
+are both low. After both resets the active set therefore holds the reset
+values, unless the ring master wrote the shadow set between the end of the
+ring reset and the load.
 
-A load never meets a shadow set that is changing. Within two ``ring_clk``
-cycles after a core reset, which is as long as the ring side may still see it,
-the block is empty and accepts no stream beat until its load, so a request
-that the core sees then is loaded, or echoed without a load, within three
-``clk`` cycles. The ring side changes the shadow set no earlier than one
-``ring_clk`` cycle after it drops the request.
+The handshake comes out of the resets idle and known even from an unknown
+start when both sides see both resets early enough. At minimum length that is
+the case when the ring pin falls at most 40 ns before or 10 ns after the core
+pin. With the ring pin up to 30 ns later the core leaves its reset before the
+dropped request has reached it, and the handshake becomes known with the ring
+side's own transfer.
+
+The core loads the active set only while it sees the request, and stops
+seeing it at most four ``clk`` cycles after the ring side drops it. The ring
+side changes the shadow set no earlier than one ``ring_clk`` cycle after it
+drops the request, so a load never meets a shadow set that is changing. A
+transfer that the core's reload request raises can start in the ``ring_clk``
+cycle of a shadow write. The core then loads at least two ``clk`` cycles after
+the write, and the constraints bound every path from ``ring_clk`` to ``clk``
+to one ``clk`` period.
 
 Release 1.0 differs only where the resets meet. Neither side sees the other's
 reset, so a transfer in flight completes through both resets as through each
-alone, and from an unknown start the request and the echo can keep each other
-unknown.
+alone, no transfer is marked, and from an unknown start the request and the
+echo can keep each other unknown.
 
 The internal reset rises after the fourth rising clock edge that follows the
 rise of the pin, or after the fifth when the pin changes within the setup
@@ -465,7 +478,7 @@ A commit transfer that is in flight during a core reset alone still completes.
 The core's echo is not reset: it keeps following the synchronized request, and a
 request that the core has not yet answered is echoed without a load, during the
 reset or after it. The core's own reload request then starts a second transfer,
-which loads the active set from the unchanged shadow set. A ring read of CTRL
+which loads the active set from the shadow set as it then stands. A ring read of CTRL
 during a core reset therefore shows the transfer finishing.
 
 Requests that meet
@@ -486,9 +499,9 @@ Shadow write and active-set load                Cannot meet, since the shadow ch
                                                 request and echo are low.
 Ring reset alone and a transfer in flight       The transfer completes, then the reset values
                                                 apply.
-Core reset alone and a transfer in flight       The transfer completes after the reset.
-Both resets and a transfer in flight            The transfer is abandoned. The reload after the core
-                                                reset loads the shadow set again.
+Core reset alone and a transfer in flight       The transfer completes during the reset or after it.
+Both resets and a transfer in flight            The transfer is abandoned. The ring side raises a
+                                                transfer of its own after its reset.
 Core reload request and a commit                One load serves both. A second transfer with the
                                                 same shadow values may follow.
 =============================================== =====================================================

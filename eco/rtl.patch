@@ -90,12 +90,24 @@
    assign in_flight = request | echo_sync;
    assign transfer_busy = in_flight;
    assign write_allowed = rst_n_i & ~reset_pending & ~in_flight;
-@@ -59,8 +70,12 @@
+@@ -59,11 +70,27 @@
    end
  
    // request, four-phase with the core's echo
 +  // With both domains in reset the request is dropped, whatever its state, so that the
-+  // handshake leaves the resets idle even from an unknown start.
++  // handshake leaves the resets idle even from an unknown start. A transfer then follows the
++  // ring reset in any case, because the core may have loaded the dropped transfer and spent its
++  // own reload request on it.
++  logic resend;
++
++  always_ff @(posedge ring_clk) begin
++    if (both_in_reset) begin
++      resend <= 1'b1;
++    end else if (request) begin
++      resend <= 1'b0;
++    end
++  end
++
    always_ff @(posedge ring_clk) begin
 -    if (rst_n_i || in_flight) begin
 +    if (both_in_reset) begin
@@ -103,4 +115,8 @@
 +    end else if (rst_n_i || in_flight) begin
        if (request && echo_sync) begin
          request <= 1'b0;
-       end else if (write_allowed && (commit_write || reload_sync)) begin
+-      end else if (write_allowed && (commit_write || reload_sync)) begin
++      end else if (write_allowed && (commit_write || reload_sync || resend)) begin
+         request <= 1'b1;
+       end
+     end else begin
