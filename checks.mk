@@ -6,12 +6,12 @@ SIGNOFF_OUT = build/signoff
 CHECK = scripts/ci_step.sh
 FINAL_FIGURES = $(LAYOUT_DIR)/reports/6_final.figures
 
-.PHONY: ci ci-all ci-function ci-placed ci-early ci-routed signoff signoff-1.0 signoff-1.1 signoff-run own-checks model-check
+.PHONY: ci ci-all ci-function ci-placed ci-early ci-routed ci-eco1-function ci-eco1-routed signoff signoff-1.0 signoff-1.1 signoff-run own-checks model-check
 
 ci: tech
-	$(MAKE) -j3 ci-all
+	$(MAKE) -j4 ci-all
 
-ci-all: ci-function ci-early ci-routed
+ci-all: ci-function ci-early ci-routed ci-eco1-function ci-eco1-routed
 
 model-check:
 	python3 model/test_model.py
@@ -36,6 +36,18 @@ ci-routed: ci-placed
 	$(CHECK) slack python3 scripts/check_slack.py $(FINAL_FIGURES) 6_final 6_eco_before
 	$(MAKE) scan-netlist SCAN_STAGE=6_final
 	$(CHECK) equivalence $(MAKE) equivalence NETLIST=$(SCAN_DIR)/6_final.v
+
+# release 1.1: the patched copy's bench, coverage and mutants, and the ECO on the routed 1.0
+# database with its equivalence and four-state reset
+ci-eco1-function:
+	$(MAKE) eco1-src
+	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-eco1-function
+
+ci-eco1-routed: ci-routed
+	$(MAKE) eco1-layout
+	$(MAKE) eco1-netlist
+	$(CHECK) eco1-equivalence $(MAKE) eco1-equivalence
+	$(CHECK) eco1-reset-x-netlist $(MAKE) eco1-reset-x-netlist
 
 # own checks on the final layout; a miss is listed in tests/misses
 # Their stamps are removed first, so that every check runs again on this layout and its

@@ -36,7 +36,10 @@ $(ECO1_SRC)/done: $(STAMP_DIR)/eco1_src.sha
 	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=1)' $(ECO1_SRC)
 	@touch $@
 
-# synthesis, bench and four-state reset of the patched RTL
+# synthesis, bench and four-state reset of the patched RTL. The specification promises a known
+# handshake when the ring pin falls at most 40 ns before or 10 ns after the core pin.
+ECO1_RESET_SKEWS = -40 -10 0 10
+
 eco1-synth: eco1-src
 	@$(MAKE) --no-print-directory synth $(ECO1_VARS)
 
@@ -44,7 +47,8 @@ eco1-bench: eco1-src
 	@$(MAKE) --no-print-directory bench $(ECO1_VARS)
 
 eco1-reset-x: eco1-src
-	@$(MAKE) --no-print-directory reset-x-sim RESET_X_FILES=$(ECO1_RTL_LIST) RESET_X_NAME=rtl $(ECO1_VARS)
+	@$(MAKE) --no-print-directory reset-x-sim RESET_X_FILES=$(ECO1_RTL_LIST) RESET_X_NAME=rtl \
+	  RESET_X_SKEWS="$(ECO1_RESET_SKEWS)" $(ECO1_VARS)
 
 # The patch: the changed registers' cones of the new synthesis, cut where the routed 1.0
 # netlist already has the same logic.
@@ -110,7 +114,8 @@ eco1-equivalence:
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(ECO1_NETLIST) EQ_NAME=eco1_6_final $(ECO1_VARS) $(ECO1_KEEP)
 
 eco1-reset-x-netlist:
-	@$(MAKE) --no-print-directory reset-x-sim RESET_X_NETLIST=$(ECO1_NETLIST) $(ECO1_VARS) $(ECO1_KEEP)
+	@$(MAKE) --no-print-directory reset-x-sim RESET_X_NETLIST=$(ECO1_NETLIST) RESET_X_SKEWS="$(ECO1_RESET_SKEWS)" \
+	  $(ECO1_VARS) $(ECO1_KEEP)
 
 eco1-scan-shift:
 	@$(MAKE) --no-print-directory scan-shift-sim SCAN_STAGE=6_final SCAN_CHAINS=$(ECO1_BASE_LAYOUT)/scan_chains.tsv \

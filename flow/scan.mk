@@ -69,7 +69,10 @@ RESET_X_SOURCES = $(if $(RESET_X_NETLIST),$(addprefix -v ,$(SCAN_CELLS) $(SCAN_M
 
 reset-x-sim: $(SCAN_DIR)/reset_x_$(RESET_X_NAME).pass
 
-$(eval $(call content_stamp,reset_x_$(RESET_X_NAME),$(RESET_X_INPUTS),$(SIM_VERSION)))
+# ring pin against the core pin, in ns, one run each
+RESET_X_SKEWS ?= 0
+
+$(eval $(call content_stamp,reset_x_$(RESET_X_NAME),$(RESET_X_INPUTS),skews=$(RESET_X_SKEWS) $(SIM_VERSION)))
 $(STAMP_DIR)/reset_x_$(RESET_X_NAME).sha: $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST) $(SCAN_CELLS))
 
 $(SCAN_DIR)/reset_x_%.pass: $(STAMP_DIR)/reset_x_%.sha
@@ -77,9 +80,14 @@ $(SCAN_DIR)/reset_x_%.pass: $(STAMP_DIR)/reset_x_%.sha
 	@rm -f $@
 	@mkdir -p $(@D)
 	@echo "reset x: $(if $(RESET_X_NETLIST),$(RESET_X_NETLIST),$(RESET_X_FILES))"
-	@$(SIM_RUN) $(RESET_X_SOURCES) tests/scan/reset_x_tb.sv --top reset_x_tb > $(SCAN_DIR)/reset_x_$*.log 2>&1; \
-	  status=$$?; grep -E 'outputs unknown|RESET X' $(SCAN_DIR)/reset_x_$*.log; \
-	  if [ $$status -ne 0 ] || ! grep -q -x 'RESET X PASS' $(SCAN_DIR)/reset_x_$*.log; then \
-	    echo "reset x: FAILED (exit $$status), see $(SCAN_DIR)/reset_x_$*.log"; exit 1; \
-	  fi
+	@failed=0; \
+	for skew in $(RESET_X_SKEWS); do \
+	  log=$(SCAN_DIR)/reset_x_$*$$( [ "$$skew" = 0 ] || echo _skew$$skew ).log; \
+	  $(SIM_RUN) $(RESET_X_SOURCES) tests/scan/reset_x_tb.sv --top reset_x_tb +ring_skew_ns=$$skew > $$log 2>&1; \
+	  status=$$?; grep -E 'resets released|outputs unknown|RESET X' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q -x 'RESET X PASS' $$log; then \
+	    echo "reset x: FAILED at a ring skew of $$skew ns (exit $$status), see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 	@touch $@

@@ -18,18 +18,20 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # gates of the old next-state logic of the commit request and the echo, which the patch replaces
   "u_regs.u_shadow._0274_",
+  "u_regs.u_shadow._0275_",
   "u_regs.u_shadow._0276_",
   "u_regs.u_shadow._0277_",
   "u_regs.u_active._2101_",
   "u_regs.u_active._2102_",
-  # the two synchronizers that let each domain see the other's reset, on the leaf nets of the
-  # request and echo flops
+  # the two synchronizers that let each domain see the other's reset, and the flag that raises a
+  # transfer after both resets, on the leaf nets of the request and echo flops
   "u_regs.u_shadow.u_core_reset_sync.*",
   "u_regs.u_active.u_ring_reset_sync.*",
+  "u_regs.u_shadow.resend*",
 ]
-reason = "the patch replaces the next-state gates of the request and the echo, and adds one reset synchronizer in each domain"
+reason = "the patch replaces the next-state gates of the request and the echo, adds one reset synchronizer in each domain and a flag that raises a transfer after both resets"
 
-# The patch's own bounds. A functional ECO of two flops' next state and two synchronizers should
+# The patch's own bounds. A functional ECO of two flops' next state, a flag and two synchronizers should
 # add tens of cells and reroute only the nets around them; more would mean the cones were copied
 # whole instead of cut at the logic that the routed database already has.
 [[goal]]

@@ -75,18 +75,36 @@ module reset_x_tb;
   int   core_unknown;
   int   ring_unknown;
 
-  // Both resets from the start, at their minimum length. The design's assertions are off
-  // until the resets are released, because their disable terms are unknown until the
-  // synchronized resets have reached every register.
+  // Both resets at their minimum length, the ring pin +ring_skew_ns after the core pin (or
+  // before it, if negative), from the start. The design's assertions are off until both resets
+  // are released, because their disable terms are unknown until the synchronized resets have
+  // reached every register.
+  real ring_skew_ns;
+
   initial begin
     $timeformat(-9, 3, " ns", 12);
     $assertoff(0, dut);
+    if (!$value$plusargs("ring_skew_ns=%f", ring_skew_ns)) begin
+      ring_skew_ns = 0.0;
+    end
     released = 1'b0;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #(RESET_LENGTH);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    rst_n = 1'bx;
+    ring_rst_n = 1'bx;
+    fork
+      begin
+        if (ring_skew_ns < 0.0) #(-ring_skew_ns * 1ns);
+        rst_n = 1'b0;
+        #(RESET_LENGTH);
+        rst_n = 1'b1;
+      end
+      begin
+        if (ring_skew_ns > 0.0) #(ring_skew_ns * 1ns);
+        ring_rst_n = 1'b0;
+        #(RESET_LENGTH);
+        ring_rst_n = 1'b1;
+      end
+    join
+    $display("resets released at %t, ring pin %0.1f ns after the core pin", $realtime, ring_skew_ns);
     released = 1'b1;
     $asserton(0, dut);
   end
