@@ -103,5 +103,6 @@ include flow/finish.mk
 include checks.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include tests/formal/formal.mk
 
 FORCE:

@@ -11,7 +11,7 @@ FINAL_FIGURES = $(LAYOUT_DIR)/reports/6_final.figures
 ci: tech
 	$(MAKE) -j4 ci-all
 
-ci-all: ci-function ci-early ci-routed ci-eco1-function ci-eco1-routed
+ci-all: ci-function ci-early ci-routed ci-eco1-function ci-eco1-routed formal-mutants
 
 model-check:
 	python3 model/test_model.py
@@ -72,14 +72,17 @@ own-checks: final gds
 	$(CHECK) equivalence $(MAKE) equivalence NETLIST=$(SCAN_DIR)/6_final.v
 
 # Releases 1.0 and 1.1 from a clean checkout to GDS, then for each the own checks and the
-# whole sign-off, the two side by side
+# whole sign-off. One whole sign-off run peaks at about 36 GB, so the two run one after the
+# other unless SIGNOFF_PARALLEL=2 and the machine has twice that.
+SIGNOFF_PARALLEL ?= 1
+
 signoff: tech
 	$(MAKE) final gds scan-netlist SCAN_STAGE=6_final
 	python3 scripts/write_power_sources.py $(LAYOUT_DIR)/feed_points.tsv build/power_sources.toml
 	cmp signoff/power_sources.toml build/power_sources.toml || \
 	  { echo "signoff/power_sources.toml is out of date: copy build/power_sources.toml"; exit 1; }
 	$(MAKE) eco1-gds eco1-netlist
-	$(MAKE) -j2 signoff-1.0 signoff-1.1
+	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-1.0 signoff-1.1
 
 signoff-1.0:
 	$(MAKE) own-checks

@@ -283,6 +283,14 @@ integrated clock gate behind ``rvd_clock_gate`` with ``scan_en`` on the test ena
 the 15 ``clk`` chains hold 1,751 to 1,753 flops each and the ``ring_clk`` chain 1,177. The four
 synchronizer flops with an asynchronous clear are the only flops off the chains.
 
+Each lane's clock gate is enabled in every cycle in which the internal core reset is asserted or the
+lane is busy, and in exactly the 15 ``clk`` cycles that follow the last such cycle. A lane is busy
+from the cycle in which its load starts until every tile loaded into it has sent its last sample and
+every packer credit has come back. A 4-bit count is set to 15 in reset and in every busy cycle and
+counts down to 0 while the lane is idle, so the lane's output strobes have fallen before its clock
+stops. ``make formal-mutants`` proves this rule on every lane for any sequence of busy cycles and
+resets.
+
 Floorplan
 ---------
 

@@ -2,7 +2,7 @@ NEGATIVE_DIR = build/negative
 NEGATIVE_FROM ?= $(LAYOUT_DIR)
 NEGATIVE_EXPECT = tests/negative/expect_fail.sh
 NEGATIVE_CASES = seven-layer-removed seven-layer-changed layers straps vt floorplan keepout clock slack \
-  scan-shift reset-x equivalence
+  scan-shift reset-x equivalence formal
 
 # The checks run on the technology and synthesis as they are, and their stamps are kept
 # apart, so that a bad input never starts a rebuild or changes the stamps of the real runs.
@@ -133,3 +133,7 @@ negative-reset-x:
 	@tclsh tests/negative/bad_rtl.tcl $(RTL_LIST) $(NEGATIVE_DIR)/reset_x
 	@$(NEGATIVE_EXPECT) reset-x $(NEGATIVE_DIR)/reset_x.log -e '^clk outputs unknown in [1-9][0-9]* of' -e 'RESET X FAIL' \
 	  -- $(NEGATIVE_MAKE) reset-x-sim RESET_X_FILES=$(NEGATIVE_DIR)/reset_x/files.f SCAN_DIR=$(NEGATIVE_DIR)/reset_x
+
+# the mutant proofs on bad mutants, each of which must end in a counterexample
+negative-formal:
+	@$(MAKE) --no-print-directory formal-mutants-negative
