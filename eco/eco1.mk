@@ -6,6 +6,8 @@ ECO1_DIR = build/eco1
 ECO1_SRC = $(ECO1_DIR)/src
 ECO1_LAYOUT = $(ECO1_DIR)/layout
 ECO1_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+# the reset runs of 1.1 in one simulation, since the sign-off command takes at most twelve runs
+ECO1_BENCH_RUNS = reset_domains
 ECO1_RTL_LIST = $(ECO1_SRC)/rtl/files.f
 ECO1_BENCH_LIST = $(ECO1_SRC)/tb/files.f
 ECO1_BASE_SOURCES = rtl/files.f tb/files.f design.json \
@@ -33,7 +35,8 @@ $(ECO1_SRC)/done: $(STAMP_DIR)/eco1_src.sha
 	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
-	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=1)' $(ECO1_SRC)
+	  d["bench"]["plusargs"] += ["+test=" + run for run in sys.argv[2:]]; \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=1)' $(ECO1_SRC) $(ECO1_BENCH_RUNS)
 	@touch $@
 
 # synthesis, bench and four-state reset of the patched RTL. The specification promises a known
@@ -44,7 +47,7 @@ eco1-synth: eco1-src
 	@$(MAKE) --no-print-directory synth $(ECO1_VARS)
 
 eco1-bench: eco1-src
-	@$(MAKE) --no-print-directory bench $(ECO1_VARS)
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_RUNS) $(ECO1_BENCH_RUNS)" $(ECO1_VARS)
 
 eco1-reset-x: eco1-src
 	@$(MAKE) --no-print-directory reset-x-sim RESET_X_FILES=$(ECO1_RTL_LIST) RESET_X_NAME=rtl \
