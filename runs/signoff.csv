@@ -14,3 +14,18 @@ evenlode_rvd,setup_slack_ns,0.017587
 evenlode_rvd,synth_cells,102967
 evenlode_rvd,timed_endpoints,120726
 evenlode_rvd,wire_length_um,1.01771e+06
+evenlode_rvd_eco1,bench_preview_pixels_per_cycle,3.959
+evenlode_rvd_eco1,cell_area_um2,20470.5
+evenlode_rvd_eco1,core_area_um2,70192.6
+evenlode_rvd_eco1,die_area_um2,72563.6
+evenlode_rvd_eco1,die_aspect,1.58687
+evenlode_rvd_eco1,excepted_endpoints,4516
+evenlode_rvd_eco1,exceptions,18
+evenlode_rvd_eco1,hold_slack_ns,0.007373
+evenlode_rvd_eco1,max_delays_ns,10.952
+evenlode_rvd_eco1,period_ns,0.952
+evenlode_rvd_eco1,power_mw,141.825
+evenlode_rvd_eco1,setup_slack_ns,0.017587
+evenlode_rvd_eco1,synth_cells,102953
+evenlode_rvd_eco1,timed_endpoints,120736
+evenlode_rvd_eco1,wire_length_um,1.01818e+06
