@@ -176,6 +176,103 @@ Second reading
      - Run ``test=errors``
      - Passed. ``test=errors`` passed in R04 and on the RTL of e46efa9.
 
+Release 1.1
+-----------
+
+The change of release 1.1 (the specification's Resets section and ``eco/rtl.patch``) was reviewed
+once more by a reviewer who had only the specification and the change. The review worked through
+each reset alone in each cycle of a transfer, both resets together from an unknown start, and one
+reset released while the other was still asserted, on paper and in scratch simulations of the
+changed units with models of the ring node, the load condition and the clock gate. Row E1 was found
+in the first version of the patch, which the present patch corrects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 22 22 27
+
+   * - Row
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - E1
+     - A core reset ends, and a commit is taken in the one or two ring cycles between the fall of
+       the ring pin and the ring's internal reset, while the ring side still sees the core reset.
+       The core, already out of reset, loads the commit and so spends its reload request. The ring
+       side then drops the request as abandoned and takes the shadow reset values, and the active
+       set keeps the committed values.
+     - The ring side marks a transfer whenever it drops the request with both domains in reset, and
+       raises it once it has left its reset, so the active set takes the shadow set as it then
+       stands.
+     - Run ``test=reset_together`` (directed case with the ring pin falling after the core reset
+       ends and a commit at the next ring edge)
+     - Passed on 1.1. ``test=reset_together`` passed in ``make eco1-bench`` and in the sign-off bench
+       check of the patched copy (``build/signoff/eco1-bench``); 12 of its 37 points count as
+       together on the ring side. On the first version of the patch the case fails at 3 points, first
+       with ``ERROR preview: beat 10864 got ... data 089344be_...`` (the committed values).
+   * - E2
+     - From an unknown start, the handshake comes out known only for a limited skew of the reset
+       pins: with the ring pin 13 to 42 ns after the core pin, the core leaves its reset before the
+       dropped request reaches it and its load state stays unknown.
+     - The transfer of E1 also clears that state. The specification gives the skew for which the
+       handshake is known when the resets end (ring pin 40 ns before to 10 ns after the core pin).
+     - Four-state reset simulation of the patched RTL and of the ECO's routed netlist at -40, -10,
+       0 and +10 ns (``make eco1-reset-x eco1-reset-x-netlist``)
+     - Passed at every skew on the RTL and on the routed netlist of R07. At +30 ns the routed
+       netlist shows unknown outputs for 66 ``clk`` cycles after the resets, until the ring side's
+       own transfer, as the specification says.
+   * - E3
+     - A transfer raised by the core's reload request can start in the ring cycle of a shadow write,
+       so the core loads as soon as 1.9 ns after the shadow set changed.
+     - None to the RTL. The constraints bound every path from ``ring_clk`` to ``clk`` to one
+       ``clk`` period (0.952 ns).
+     - Sign-off slack (``set_max_delay`` between the clocks)
+     - Passed. The slack check of R07 held every path between the clocks within its bound (42 of 42
+       items). Not checked by simulation with delays.
+   * - E4
+     - When only the core side counts the resets as together, it drops its echo and later raises it
+       again. Only the single cycle in which ``reset_pending`` holds off a new request keeps that
+       stale echo from ending a later transfer.
+     - None to the RTL.
+     - Run ``test=reset_together`` (core reset starting in each of the last ring cycles of a ring
+       reset with a loaded transfer in flight)
+     - Passed on 1.1, and also on the first version of the patch. The ports cannot show that the case
+       reached the window in which a stale echo could end a later transfer, so the row stays a listed
+       weakness.
+   * - E5
+     - The internal reset falls two clock edges after the pin, not at once, and the ring node can
+       take a write in those cycles.
+     - Specification corrected (Resets).
+     - Run ``test=reset_alone`` (ring reads at the fourth and fifth ring edge after the reset)
+     - Passed in ``make eco1-bench``: a read at the fourth ring edge after the pin rises does not come
+       out, one at the fifth is answered.
+   * - E6
+     - The argument that a load never meets a changing shadow set was stated from the wrong premise.
+     - Specification corrected: the core stops seeing a dropped request within four ``clk`` cycles,
+       and the shadow set changes at the earliest one ring cycle after the drop.
+     - Runs ``test=reset_alone`` and ``test=reset_together`` (every frame after a commit is checked
+       against the shadow values of the ring edge that took the commit)
+     - Passed in ``make eco1-bench`` on every commit of both runs; a copy that takes writes during a
+       transfer fails it.
+   * - E7, E8, E9
+     - The text said both sides act when either sees both resets, that the active set always holds
+       the reset values after both resets, and that a transfer met by a core reset alone completes
+       after it.
+     - Specification corrected: each side acts on its own view, the active set holds the shadow set
+       as the ring side's transfer finds it, and the transfer completes during the core reset or
+       after it.
+     - Runs ``test=reset_alone`` and ``test=reset_together``
+     - Passed in ``make eco1-bench`` and in the sign-off bench check of the patched copy.
+   * - E10
+     - After scan shift every handshake flop is arbitrary, and the new synchronizers are off the
+       chains.
+     - None to the RTL. The integration notes ask the test program to treat their state as unknown
+       or to assert both resets in one ``ring_clk`` cycle after shift.
+     - Sign-off crossings (the two new synchronizers), scan shift through all 16 chains of the
+       ECO's netlist
+     - Passed. R07's crossings check found both new synchronizers (8 of 8 items), and the scan shift
+       of the ECO's routed netlist passed on all 16 chains. No test program was written.
+
 Sources
 -------
 

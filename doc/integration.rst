@@ -5,7 +5,9 @@ Evenlode-RVD is delivered as one hard block, ``evenlode_rvd``, for ASAP7 with th
 M1 to M7. The chip must route nothing of its own over the block on M1 to M7, and the block has no
 shape on M8, M9, V7, V8, V9 or Pad.
 
-Every figure in these notes names the run that made it. Release 1.0 is commit 9d72ba3, whose
+Every figure in these notes names the run that made it. Release 1.1 (commit b5169d1, runs R07
+and R08) is described in its own section below; the rest of these notes holds for both releases
+unless it says otherwise. Release 1.0 is commit 9d72ba3, whose
 sign-off under the release bars (run R06, from a clean checkout) passed. R06 built the same layout as
 R05 and gave the same figures. R05 is the layout of commit 151a724, built from a clean checkout, and
 its whole sign-off run. Every check of that run passed except the record
@@ -13,6 +15,36 @@ of the run itself. A few figures come from the earlier run R04 (commit e46efa9) 
 Of the RTL and the scripts that build the layout, only the seven-layer set-up script and the GDS
 merge have changed since R04, and R05 has the same outline, pins, feed points, scan chains and
 slacks.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0. It changes only the reset
+behaviour of the commit handshake between the clocks: when both resets meet, the ring side drops
+the commit request and later raises a transfer of its own, and the core side drops its echo, so that
+the handshake leaves the resets known and idle even from an unknown start (Evenlode-RVD interface
+specification, section Resets). Each reset alone behaves as in release 1.0. The RTL change is
+``eco/rtl.patch`` and the layout change the stage ``flow/eco_functional.tcl``, both built by
+``make eco1-layout``.
+
+For chip integration:
+
+* Ports, pin shapes and their order, the outline, the keep-out, the power grid and its feed points
+  are those of release 1.0, and the sign-off configuration ``signoff/evenlode_rvd_eco1.toml``
+  compares them with the 1.0 routed DEF in its ``[frozen]`` table. The LEF abstract has the same
+  pins, and its obstructions follow the rerouted wires.
+* The ECO added 20 cells, removed 6 and moved none, and rerouted the nets around them (see the run
+  record of R07). The constraints are unchanged. The two new crossings, each domain's internal
+  reset into the other domain, fall under the existing bound of one ``clk`` period on every path
+  between the clocks.
+* The five new flops (two reset synchronizers and the flag that raises the transfer after both
+  resets) are not on the scan chains, whose lengths and order are those of release 1.0, so test
+  patterns for the 1.0 chains still shift. In capture, the request and echo flops take their next
+  state through these flops, whose state the chains do not set. A test program should treat that
+  state as unknown, or assert both resets in the same ``ring_clk`` cycle after shift.
+* A gate-level simulation of the chip that starts unknown now sees the handshake known after both
+  resets when the ring pin falls at most 40 ns before or 10 ns after the core pin.
+* ``make handoff`` writes the 1.1 views beside those of 1.0, in ``build/eco1/layout/handoff``.
 
 Views
 -----
@@ -820,6 +852,9 @@ What was not checked
   each keeps the other unknown. The RTL run hides this because the request's ``if`` takes the
   clearing branch when its condition is unknown. Two-valued gate-level runs from three random start
   states and from all ones passed (R04), so the handshake settled from each of those states.
+  Release 1.1 passes the simulation on its routed netlist with the ring reset pin 40 ns before to
+  10 ns after the core pin (R07). With the ring pin 30 ns after, the outputs stay unknown for 66
+  ``clk`` cycles, until the ring side's own transfer; that skew is not among the checked runs.
 - Equivalence in sign-off (R05) compared the netlist with ``scan_en`` at 0 only, and not the
   ``scan_out`` ports, which the RTL ties low.
 - Only scan shift was simulated. No capture patterns or fault coverage exist.
@@ -829,3 +864,10 @@ What was not checked
   device, and the SRAMs are black boxes taken as their LEF pins.
 - No electromigration limit was checked. The largest segment currents are given under Power.
 - There is no timing model of the shift mode.
+- The five flops that release 1.1 adds are not on the scan chains, and no test pattern covers them.
+- The hand-off parasitics come from the router's own extraction, which reads 7.6% more wire
+  capacitance than sign-off's, so a chip-level timing run on the hand-off views finds 7 ps less
+  setup slack than sign-off at SS (+10.6 against +17.6 ps) and 0.3 ps more hold slack at FF (the
+  record of R07 and R08 traces it). In the shift mode, a plain timer with the kit's clock-gate model
+  passes no clock through the gates that ``scan_en`` holds open, and leaves their registers
+  untimed; sign-off times them with a copy of the model without the condition on that arc.
