@@ -206,8 +206,9 @@ in the first version of the patch, which the present patch corrects.
        stands.
      - Run ``test=reset_together`` (directed case with the ring pin falling after the core reset
        ends and a commit at the next ring edge)
-     - Passed on 1.1. ``test=reset_together`` passed in ``make eco1-bench`` and in the sign-off bench
-       check of the patched copy (``build/signoff/eco1-bench``); 12 of its 37 points count as
+     - Passed on 1.1. ``test=reset_together`` passed in ``make eco1-bench``, in the sign-off bench
+       check of the patched copy (``build/signoff/eco1-bench``) and, as part of
+       ``test=reset_domains``, in R08's bench and gate-level runs; 12 of its 37 points count as
        together on the ring side. On the first version of the patch the case fails at 3 points, first
        with ``ERROR preview: beat 10864 got ... data 089344be_...`` (the committed values).
    * - E2
@@ -262,7 +263,7 @@ in the first version of the patch, which the present patch corrects.
        as the ring side's transfer finds it, and the transfer completes during the core reset or
        after it.
      - Runs ``test=reset_alone`` and ``test=reset_together``
-     - Passed in ``make eco1-bench`` and in the sign-off bench check of the patched copy.
+     - Passed in ``make eco1-bench``, and in R08's bench and gate-level runs (``test=reset_domains``).
    * - E10
      - After scan shift every handshake flop is arbitrary, and the new synchronizers are off the
        chains.

@@ -70,3 +70,21 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,468
+   * - R07 release 1.1, record (ECO)
+     - aa5e036
+     - ECO on R06's database, whole sign-off, PASS
+     - +17.6 (sign-off, SS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - 20,470
+   * - R08 release 1.1 (ECO)
+     - b5169d1
+     - ECO, release sign-off, PASS
+     - +17.6 (sign-off, SS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - 20,470
