@@ -12,6 +12,7 @@ The placed layout (339 x 214 um) with standard cells coloured by unit. The 18 SR
 named by role: the edge-row SRAMs and reorder banks along the north edge, and each lane's coded-tile
 SRAM and coefficient file at the south edge. The hatched square is the 30 x 30 um keep-out. The routed
 layout is in `doc/layout_routed.png`. Both pictures are made by `make picture-units picture-final`.
+The 20 cells that release 1.1 adds are highlighted in `doc/eco1_cells.png` (`make eco1-picture`).
 
 ## Status
 
