@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] finish.tcl]
-source $flow_dir/$design/eco.tcl
+source $flow_dir/$::env(DESIGN)/eco.tcl
 
 set ::clock_tree_built 1
 open_corner_stage $::env(ECO_FROM)

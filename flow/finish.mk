@@ -8,12 +8,13 @@ FINISH_MACRO_LEFS = $(foreach macro,$(FINISH_MACROS),$(LAYOUT_PLATFORM)/lef/$(ma
 FINISH_CELL_GDS = $(foreach flavor,$(FINISH_FLAVORS),$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 # the SRAMs have abstracts only
 FINISH_ALLOW_EMPTY ?= fake.*
+LAYOUT_TOP ?= evenlode_rvd
 SIGNOFF_SPEF_DIR ?= build/signoff/$(LAYOUT_DESIGN)/parasitics
 
 FINISH_COMMON = $(LAYOUT_COMMON) flow/finish.tcl flow/$(LAYOUT_DESIGN)/clock.tcl $(FINISH_RCX)
 FINISH_ENV = $(LAYOUT_ENV) RCX_RULES=$(abspath $(FINISH_RCX))
 
-.PHONY: cts route final gds eco check-layers check-straps check-keepout check-clock
+.PHONY: cts route final gds eco check-layers check-straps check-keepout check-clock check-feed-points
 
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
@@ -23,6 +24,7 @@ check-layers: $(LAYOUT_DIR)/check_removed_layers.ok
 check-straps: $(LAYOUT_DIR)/check_strap_share.ok
 check-keepout: $(LAYOUT_DIR)/check_keepout.ok
 check-clock: $(LAYOUT_DIR)/check_clock.ok
+check-feed-points: $(LAYOUT_DIR)/check_feed_points.ok
 
 # stage name, script, further inputs, outputs, further environment
 define finish_stage
@@ -70,7 +72,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.inputs
 	@echo "layout: 6_final.gds"
 	@start=$$(date +%s); \
 	$(KLAYOUT) -zz -rd def_file=$(abspath $(LAYOUT_DIR)/6_final.def) -rd gds_file=$(abspath $@) \
-	  -rd top=$(LAYOUT_DESIGN) -rd lyt=$(abspath $(FINISH_LYT)) \
+	  -rd top=$(LAYOUT_TOP) -rd lyt=$(abspath $(FINISH_LYT)) \
 	  -rd lefs="$(abspath $(LAYOUT_TECH_LEF)) $(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS)" \
 	  -rd cell_gds="$(FINISH_CELL_GDS)" -rd allow_empty='$(FINISH_ALLOW_EMPTY)' \
 	  -r scripts/gds_merge.py > $(LAYOUT_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_gds.log; rm -f $@; exit 1; }; \
@@ -104,6 +106,16 @@ endef
 
 $(eval $(call finish_check,scripts/check_strap_share.tcl,check_strap_share))
 $(eval $(call finish_check,scripts/check_keepout.tcl,check_keepout))
+
+# sign-off's supply feed points, each on an M7 strap of its own net in the final DEF
+$(eval $(call layout_inputs,check_feed_points,scripts/check_feed_points.py signoff/power_sources.toml $(LAYOUT_DIR)/6_final.def))
+$(LAYOUT_DIR)/check_feed_points.ok: $(LAYOUT_DIR)/check_feed_points.inputs
+	@rm -f $@
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@python3 scripts/check_feed_points.py signoff/power_sources.toml $(LAYOUT_DIR)/6_final.def \
+	  > $(LAYOUT_DIR)/reports/check_feed_points.txt 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/reports/check_feed_points.txt; exit $$status
+	@touch $@
 
 # clock trees in each mode, at each corner
 FINISH_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc

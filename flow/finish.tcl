@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] util.tcl]
-source $flow_dir/$design/clock.tcl
+source $flow_dir/$::env(DESIGN)/clock.tcl
 set stage_began [clock milliseconds]
 
 proc load_corner_libraries {} {

@@ -41,11 +41,17 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [um [$site_master getWidth]]
 set row_height [um [$site_master getHeight]]
-set core_area [expr {($scan_cell_area + $macro_area) / $core_utilization + $keepout_width * $keepout_height}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_area / $core_width}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+# A level that must take the place of an earlier one gives that core's size; otherwise the
+# core is sized from the netlist and the utilization aim.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($scan_cell_area + $macro_area) / $core_utilization + $keepout_width * $keepout_height}]
+  set core_width [expr {sqrt($core_area * $core_aspect)}]
+  set core_height [expr {$core_area / $core_width}]
+  set core_width [expr {round($core_width / $site_width) * $site_width}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_aspect [expr {$die_width / $die_height}]
@@ -71,7 +77,7 @@ initialize_floorplan -site $site \
 source $::env(TRACKS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-source $flow_dir/$design/floorplan.tcl
+source $flow_dir/$::env(DESIGN)/floorplan.tcl
 
 # cells after the scan swap, taps and macros over the core less the keep-out
 set used $swap_area

@@ -1,8 +1,8 @@
 NEGATIVE_DIR = build/negative
 NEGATIVE_FROM ?= $(LAYOUT_DIR)
 NEGATIVE_EXPECT = tests/negative/expect_fail.sh
-NEGATIVE_CASES = seven-layer-removed seven-layer-changed layers straps vt floorplan keepout clock slack \
-  scan-shift reset-x equivalence formal
+NEGATIVE_CASES = seven-layer-removed seven-layer-changed layers straps vt floorplan keepout clock feed-points \
+  slack scan-shift reset-x equivalence formal
 
 # The checks run on the technology and synthesis as they are, and their stamps are kept
 # apart, so that a bad input never starts a rebuild or changes the stamps of the real runs.
@@ -68,6 +68,18 @@ negative-keepout:
 	@$(NEGATIVE_EXPECT) keepout $(NEGATIVE_DIR)/keepout.log \
 	  -e '^FAIL  1 cells in the keep-out, such as: negative_keepout_buffer' -e '^FAIL  1 wires in the keep-out' \
 	  -- $(NEGATIVE_MAKE) check-keepout LAYOUT_DIR=$(NEGATIVE_DIR)/keepout -o $(NEGATIVE_DIR)/keepout/6_final.odb
+
+# The VSS strap under the feed points at x 41.856 um moved 2.048 um across (32 M7 tracks), so
+# that it stays on the track grid and well clear of the points.
+negative-feed-points:
+	$(call negative_need,$(NEGATIVE_FROM)/6_final.def)
+	@mkdir -p $(NEGATIVE_DIR)/feed_points/reports
+	$(call negative_run,python3 tests/negative/bad_feed_points.py $(NEGATIVE_FROM)/6_final.def \
+	  $(NEGATIVE_DIR)/feed_points/6_final.def VSS 41.856 2.048,$(NEGATIVE_DIR)/feed_points/bad.log)
+	@$(NEGATIVE_EXPECT) feed-points $(NEGATIVE_DIR)/feed_points.log \
+	  -e '^FAIL  VSS: 5 of [0-9]+ feed points off .*, such as \(41\.856, [0-9.]+\), which is on no M7 strap' \
+	  -e '^pass  VDD: ' -e '^check_feed_points: failed, 5 of ' \
+	  -- $(NEGATIVE_MAKE) check-feed-points LAYOUT_DIR=$(NEGATIVE_DIR)/feed_points -o $(NEGATIVE_DIR)/feed_points/6_final.def
 
 # The functional constraints with a clock-path slew limit of 20 ps on the ring clock, whose
 # tree exceeds it at the slow corner. The core clock's tree has too many pins to walk here.
