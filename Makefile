@@ -41,12 +41,13 @@ $(TECH_FILES) &: $(STAMP_DIR)/tech.sha
 RTL_FILES = $(filter-out +% -%,$(shell sed -e 's:#.*::' -e 's://.*::' $(RTL_LIST)))
 SYNTH_OUTPUTS = $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/counts.txt $(SYNTH_DIR)/lanes.txt \
   $(SYNTH_DIR)/reference/$(TOP).v
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc /opt/signoff/sdc.tcl \
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC) /opt/signoff/sdc.tcl \
   $(TECH_DIR)/asap7_tech_7m.lef $(TECH_DIR)/setRC_7m.tcl
 
 synth: $(SYNTH_OUTPUTS)
 
-$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),lanes=$(LANES) effort=$(SYNTH_EFFORT) threads=$(THREADS) $(SYNTH_VERSION)))
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),lanes=$(LANES) effort=$(SYNTH_EFFORT) threads=$(THREADS)$(if $(SYNTH_OPTIONS), $(SYNTH_OPTIONS)) $(SYNTH_VERSION)))
 $(STAMP_DIR)/synth.sha: $(TECH_FILES)
 
 $(SYNTH_OUTPUTS) &: $(STAMP_DIR)/synth.sha
@@ -54,7 +55,7 @@ $(SYNTH_OUTPUTS) &: $(STAMP_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: LANES=$(LANES), $(THREADS) threads, log in $(SYNTH_DIR)/synth.log"
 	@$(SYNTH_RUN) out=$(SYNTH_DIR) files=$(RTL_LIST) lanes=$(LANES) tech=$(TECH_DIR) \
-	  sdc=constraints/func.sdc > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	  sdc=$(SYNTH_SDC) $(SYNTH_OPTIONS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/counts.txt
 
@@ -103,6 +104,7 @@ include flow/finish.mk
 include checks.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include grade/g1150.mk
 include tests/formal/formal.mk
 
 FORCE:

@@ -11,7 +11,7 @@ FINAL_FIGURES = $(LAYOUT_DIR)/reports/6_final.figures
 ci: tech
 	$(MAKE) -j4 ci-all
 
-ci-all: ci-function ci-early ci-routed ci-eco1-function ci-eco1-routed formal-mutants
+ci-all: ci-function ci-early ci-routed ci-eco1-function ci-eco1-routed ci-g1150-early ci-g1150-routed formal-mutants
 
 model-check:
 	python3 model/test_model.py
@@ -39,11 +39,11 @@ ci-routed: ci-placed
 
 # release 1.1: the patched copy's bench, coverage and mutants, and the ECO on the routed 1.0
 # database with its equivalence and four-state reset
-ci-eco1-function:
+ci-eco1-function: eco1-src
 	$(MAKE) eco1-src
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-eco1-function
 
-ci-eco1-routed: ci-routed
+ci-eco1-routed: ci-routed eco1-src
 	$(MAKE) eco1-layout
 	$(MAKE) eco1-netlist
 	$(CHECK) eco1-equivalence $(MAKE) eco1-equivalence
@@ -56,7 +56,7 @@ own-checks: NETLIST = $(SCAN_DIR)/6_final.v
 own-checks: final gds
 	$(MAKE) scan-netlist SCAN_STAGE=6_final
 	rm -f $(addprefix $(LAYOUT_DIR)/,check_floorplan.ok check_removed_layers.ok check_strap_share.ok \
-	  check_keepout.ok check_clock.ok) $(SCAN_DIR)/shift_6_final.pass $(SCAN_DIR)/reset_x_rtl.pass $(SCAN_DIR)/reset_x_6_final.pass \
+	  check_keepout.ok check_clock.ok check_feed_points.ok) $(SCAN_DIR)/shift_6_final.pass $(SCAN_DIR)/reset_x_rtl.pass $(SCAN_DIR)/reset_x_6_final.pass \
 	  $(EQ_DIR)/pass
 	$(CHECK) seven-layer tclsh scripts/check_seven_layer.tcl $(KIT) $(TECH_DIR)
 	$(CHECK) slack python3 scripts/check_slack.py $(FINAL_FIGURES) 6_final 6_eco_before
@@ -66,31 +66,41 @@ own-checks: final gds
 	$(CHECK) check-straps $(MAKE) check-straps
 	$(CHECK) check-keepout $(MAKE) check-keepout
 	$(CHECK) check-clock $(MAKE) check-clock
+	$(CHECK) check-feed-points $(MAKE) check-feed-points
 	$(CHECK) scan-shift $(MAKE) scan-shift-sim SCAN_STAGE=6_final
 	$(CHECK) reset-x $(MAKE) reset-x-sim
 	$(CHECK) reset-x-netlist $(MAKE) reset-x-sim RESET_X_NETLIST=$(SCAN_DIR)/6_final.v
 	$(CHECK) equivalence $(MAKE) equivalence NETLIST=$(SCAN_DIR)/6_final.v
 
-# Releases 1.0 and 1.1 from a clean checkout to GDS, then for each the own checks and the
-# whole sign-off. One whole sign-off run peaks at about 36 GB, so the two run one after the
-# other unless SIGNOFF_PARALLEL=2 and the machine has twice that.
+# Every level from a clean checkout to GDS, then for each the own checks and the whole
+# sign-off, one level after the other: one whole run peaks at about 36 GB. Releases 1.0 and 1.1
+# must rebuild the DEFs of their recorded runs (R06 and R07), whose hashes are committed.
 SIGNOFF_PARALLEL ?= 1
 
-signoff: tech
+.PHONY: release-databases signoff-1.2
+
+signoff: tech release-databases
+	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-1.0 signoff-1.1 signoff-1.2
+
+release-databases: tech
 	$(MAKE) final gds scan-netlist SCAN_STAGE=6_final
 	python3 scripts/write_power_sources.py $(LAYOUT_DIR)/feed_points.tsv build/power_sources.toml
 	cmp signoff/power_sources.toml build/power_sources.toml || \
 	  { echo "signoff/power_sources.toml is out of date: copy build/power_sources.toml"; exit 1; }
 	$(MAKE) eco1-gds eco1-netlist
-	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-1.0 signoff-1.1
+	sha256sum -c runs/release_defs.sha256
 
-signoff-1.0:
+signoff-1.0: release-databases
 	$(MAKE) own-checks
 	$(MAKE) signoff-run
 
-signoff-1.1:
+signoff-1.1: release-databases
 	$(MAKE) eco1-own-checks
 	$(MAKE) eco1-signoff-run
+
+signoff-1.2: release-databases
+	$(MAKE) g1150-own-checks
+	$(MAKE) g1150-signoff-run
 
 # SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv, or --release, which compares
 # with it; the command refuses the two together
