@@ -27,7 +27,18 @@ g1150-sdc:
 	  { echo "g1150: the grade's constraints are out of date: run scripts/grade_sdc.py"; exit 1; }
 	@echo "g1150: constraints match their generator"
 
+# the patched copy's design description, with the grade's clock and constraints
+G1150_DESIGN = $(G1150_DIR)/design.json
+
+$(G1150_DESIGN): $(ECO1_SRC)/done grade/g1150.mk
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  [c.update(period_ns=float(sys.argv[3]) / 1000, target_ns=float(sys.argv[3]) / 1000) for c in d["clocks"] if c["port"] == "clk"]; \
+	  d["flow"]["sdc"] = [sys.argv[4]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=1)' $(ECO1_SRC)/design.json $@ $(G1150_PERIOD_PS) $(G1150_SDC)
+
 g1150-synth: g1150-sdc eco1-src
+	@$(MAKE) --no-print-directory $(G1150_DESIGN)
 	@$(G1150_SUB) synth
 
 g1150-place: g1150-synth

@@ -1,6 +1,6 @@
 # Release 1.2: the 1.15 GHz speed grade of release 1.1, built anew from synthesis to GDS
 include = ["signoff/evenlode_rvd_1150.limits.toml", "signoff/power_sources.toml"]
-design = "build/eco1/src/design.json"
+design = "build/1150/design.json"
 patience = 4
 
 [vars]
