@@ -117,6 +117,19 @@ $(LAYOUT_DIR)/check_feed_points.ok: $(LAYOUT_DIR)/check_feed_points.inputs
 	  status=$$?; cat $(LAYOUT_DIR)/reports/check_feed_points.txt; exit $$status
 	@touch $@
 
+# worst slack by group of the speed grade's budget, with the stage's own parasitics
+.PHONY: slack-groups
+slack-groups: $(LAYOUT_DIR)/reports/slack_groups.txt
+
+$(LAYOUT_DIR)/reports/slack_groups.txt: scripts/report_slack_groups.tcl $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
+	@$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the place-and-route command))
+	@mkdir -p $(@D)
+	@$(FINISH_ENV) CHECK_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CHECK_SPEF=$(abspath $(LAYOUT_DIR)/6_final.spef) \
+	  $(PNR) scripts/report_slack_groups.tcl > $(LAYOUT_DIR)/reports/slack_groups.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/reports/slack_groups.log; exit 1; }
+	@grep '^group' $(LAYOUT_DIR)/reports/slack_groups.log > $@
+	@cat $@
+
 # clock trees in each mode, at each corner
 FINISH_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc
 

@@ -124,3 +124,18 @@ ci-g1150-routed: ci-g1150-placed
 	$(CHECK) g1150-check-feed-points $(G1150_SUB) check-feed-points
 	$(CHECK) g1150-scan-shift $(MAKE) --no-print-directory g1150-scan-shift
 	$(CHECK) g1150-equivalence $(MAKE) --no-print-directory g1150-equivalence
+
+# drop map of the grade's whole sign-off run, from its node voltages at the power corner
+G1150_IR_DIR ?= $(SIGNOFF_OUT)/evenlode_rvd_1150/ir
+IR_VOLTS ?= 0.7
+
+.PHONY: g1150-picture-ir
+
+g1150-picture-ir:
+	@mkdir -p $(PICTURE_DIR)
+	@python3 scripts/picture_ir.py $(G1150_IR_DIR) signoff/power_sources.toml $(IR_VOLTS) $(PICTURE_DIR)/ir_1150.png \
+	  | tee $(PICTURE_DIR)/ir_1150.txt
+	@$(PICTURE_CONVERT) $(PICTURE_DIR)/ir_1150.png -background white -gravity north -splice 0x40 -font "$$(fc-match -f %{file} sans)" -pointsize 13 \
+	  -annotate +0+4 "VDD drop (left), VSS rise (right); $$(grep -h '^scale' $(PICTURE_DIR)/ir_1150.txt); white: feed points" \
+	  -annotate +0+22 "$$(grep -h '^VDD' $(PICTURE_DIR)/ir_1150.txt);  $$(grep -h '^VSS' $(PICTURE_DIR)/ir_1150.txt)" \
+	  PNG8:$(PICTURE_DIR)/ir_1150.png

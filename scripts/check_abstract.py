@@ -3,6 +3,7 @@
     python3 scripts/check_abstract.py ABSTRACT.lef FINAL.def SETUP.tcl TECH.lef
 """
 
+import os
 import re
 import sys
 
@@ -144,9 +145,13 @@ def setup_values(path):
     with open(path) as stream:
         text = stream.read()
     size = re.search(r"^set keepout_size \{(\S+) (\S+)\}", text, re.M)
-    if not size:
-        raise SystemExit(f"error: {path} sets no keepout_size")
-    return float(size.group(1)), float(size.group(2))
+    if size:
+        return float(size.group(1)), float(size.group(2))
+    # a level's settings may take the keep-out from the settings that they source
+    base = re.search(r"^source \[file join \[file dirname \[file normalize \[info script\]\]\] (.+)\]$", text, re.M)
+    if base:
+        return setup_values(os.path.join(os.path.dirname(path), *base.group(1).split()))
+    raise SystemExit(f"error: {path} sets no keepout_size")
 
 
 def side(box, die):
