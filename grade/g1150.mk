@@ -139,3 +139,9 @@ g1150-picture-ir:
 	  -annotate +0+4 "VDD drop (left), VSS rise (right); $$(grep -h '^scale' $(PICTURE_DIR)/ir_1150.txt); white: feed points" \
 	  -annotate +0+22 "$$(grep -h '^VDD' $(PICTURE_DIR)/ir_1150.txt);  $$(grep -h '^VSS' $(PICTURE_DIR)/ir_1150.txt)" \
 	  PNG8:$(PICTURE_DIR)/ir_1150.png
+
+# the routed layout of the grade
+.PHONY: g1150-picture
+
+g1150-picture:
+	@$(G1150_SUB) picture-final

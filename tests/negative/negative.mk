@@ -2,7 +2,7 @@ NEGATIVE_DIR = build/negative
 NEGATIVE_FROM ?= $(LAYOUT_DIR)
 NEGATIVE_EXPECT = tests/negative/expect_fail.sh
 NEGATIVE_CASES = seven-layer-removed seven-layer-changed layers straps vt floorplan keepout clock feed-points \
-  slack scan-shift reset-x equivalence formal
+  grade-sdc slack scan-shift reset-x equivalence formal
 
 # The checks run on the technology and synthesis as they are, and their stamps are kept
 # apart, so that a bad input never starts a rebuild or changes the stamps of the real runs.
@@ -80,6 +80,19 @@ negative-feed-points:
 	  -e '^FAIL  VSS: 5 of [0-9]+ feed points off .*, such as \(41\.856, [0-9.]+\), which is on no M7 strap' \
 	  -e '^pass  VDD: ' -e '^check_feed_points: failed, 5 of ' \
 	  -- $(NEGATIVE_MAKE) check-feed-points LAYOUT_DIR=$(NEGATIVE_DIR)/feed_points -o $(NEGATIVE_DIR)/feed_points/6_final.def
+
+# The speed grade's constraints: a committed copy with the preview budget left at 1.0's 475 ps,
+# and a source constraint file with one stream budget line taken out.
+negative-grade-sdc:
+	@mkdir -p $(NEGATIVE_DIR)/grade_sdc
+	@sed 's/-max 434.5 /-max 475 /' $(G1150_SDC) > $(NEGATIVE_DIR)/grade_sdc/func_1150.sdc
+	@$(NEGATIVE_EXPECT) grade-sdc-stale $(NEGATIVE_DIR)/grade_sdc_stale.log \
+	  -e 'constraints are out of date' \
+	  -- $(MAKE) --no-print-directory g1150-sdc G1150_SDC=$(NEGATIVE_DIR)/grade_sdc/func_1150.sdc
+	@grep -v -- '-max 380 \[get_ports s_axis_tready\]' constraints/func.sdc > $(NEGATIVE_DIR)/grade_sdc/func.sdc
+	@$(NEGATIVE_EXPECT) grade-sdc-source $(NEGATIVE_DIR)/grade_sdc_source.log \
+	  -e "budget lines \{380: 1, 475: 2\}, expected" \
+	  -- python3 scripts/grade_sdc.py --period-ps 869 $(NEGATIVE_DIR)/grade_sdc/func.sdc $(NEGATIVE_DIR)/grade_sdc/out.sdc
 
 # The functional constraints with a clock-path slew limit of 20 ps on the ring clock, whose
 # tree exceeds it at the slow corner. The core clock's tree has too many pins to walk here.
