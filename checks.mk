@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 CHECK = scripts/ci_step.sh
 FINAL_FIGURES = $(LAYOUT_DIR)/reports/6_final.figures
 
-.PHONY: ci ci-all ci-function ci-placed ci-early ci-routed ci-eco1-function ci-eco1-routed signoff signoff-1.0 signoff-1.1 signoff-run own-checks model-check
+.PHONY: ci ci-all ci-function ci-placed ci-early ci-routed ci-eco1-function ci-eco1-layout ci-eco1-routed signoff signoff-1.0 signoff-1.1 signoff-run own-checks model-check
 
 ci: tech
 	$(MAKE) -j4 ci-all
@@ -43,8 +43,11 @@ ci-eco1-function: eco1-src
 	$(MAKE) eco1-src
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-eco1-function
 
-ci-eco1-routed: ci-routed eco1-src
+# the 1.1 database, which the grade's floorplan also reads, is built once for both
+ci-eco1-layout: ci-routed eco1-src
 	$(MAKE) eco1-layout
+
+ci-eco1-routed: ci-eco1-layout
 	$(MAKE) eco1-netlist
 	$(CHECK) eco1-equivalence $(MAKE) eco1-equivalence
 	$(CHECK) eco1-reset-x-netlist $(MAKE) eco1-reset-x-netlist

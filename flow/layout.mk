@@ -6,6 +6,8 @@ LAYOUT_TECH_LEF ?= build/tech/asap7_tech_7m.lef
 LAYOUT_SET_RC ?= build/tech/setRC_7m.tcl
 LAYOUT_TRACKS ?= build/tech/make_tracks_7m.tcl
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+# files that a level's floorplan reads besides the netlist
+LAYOUT_FLOORPLAN_INPUTS ?=
 
 # pictures for the documents, written to a folder of their own if asked
 PICTURE_DIR ?= $(LAYOUT_DIR)
@@ -49,7 +51,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/logs/$(1).log
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,flow/floorplan.tcl flow/$(LAYOUT_DESIGN)/floorplan.tcl,$(LAYOUT_NETLIST)))
+$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,flow/floorplan.tcl flow/$(LAYOUT_DESIGN)/floorplan.tcl,$(LAYOUT_NETLIST) $(LAYOUT_FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,2_2_scan_swap,flow/scan_swap.tcl,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_1_floorplan.odb))
 $(eval $(call layout_stage,2_floorplan,flow/pdn.tcl,flow/pdn.tcl,$(LAYOUT_DIR)/2_2_scan_swap.odb))
 $(eval $(call layout_stage,3_1_global_place,flow/global_place.tcl,flow/global_place.tcl,$(LAYOUT_DIR)/2_floorplan.odb))

@@ -10,7 +10,8 @@ G1150_SHIFT_SDC = constraints/shift_1150.sdc
 G1150_VARS = RTL_LIST=$(ECO1_RTL_LIST) BENCH_LIST=$(ECO1_BENCH_LIST) SYNTH_DIR=$(G1150_DIR)/synth \
   BENCH_DIR=$(G1150_DIR)/bench STAMP_DIR=$(G1150_DIR)/stamps SCAN_DIR=$(G1150_DIR)/scan \
   LAYOUT_DIR=$(G1150_LAYOUT) LAYOUT_DESIGN=evenlode_rvd_1150 LAYOUT_NETLIST=$(G1150_DIR)/synth/evenlode_rvd.v SYNTH_SDC=$(G1150_SDC) LAYOUT_SDC=$(G1150_SDC) \
-  FINISH_MODES="func:$(G1150_SDC) shift:$(G1150_SHIFT_SDC)" SYNTH_OPTIONS="$(G1150_SYNTH_OPTIONS)"
+  FINISH_MODES="func:$(G1150_SDC) shift:$(G1150_SHIFT_SDC)" SYNTH_OPTIONS="$(G1150_SYNTH_OPTIONS)" \
+  LAYOUT_FLOORPLAN_INPUTS=$(ECO1_LAYOUT)/6_final.def
 G1150_SYNTH_OPTIONS ?=
 G1150_SUB = $(MAKE) --no-print-directory $(G1150_VARS)
 
@@ -41,7 +42,9 @@ g1150-synth: g1150-sdc eco1-src
 	@$(MAKE) --no-print-directory $(G1150_DESIGN)
 	@$(G1150_SUB) synth
 
+# the floorplan takes its pins from the routed 1.1 DEF
 g1150-place: g1150-synth
+	@$(MAKE) --no-print-directory eco1-layout
 	@$(G1150_SUB) place
 
 g1150-groute: g1150-place
@@ -109,7 +112,7 @@ g1150-handoff-sta:
 # continuous integration: the grade's flow through detailed routing beside the other levels
 .PHONY: ci-g1150-placed ci-g1150-early ci-g1150-routed
 
-ci-g1150-placed: eco1-src
+ci-g1150-placed: eco1-src ci-eco1-layout
 	$(MAKE) --no-print-directory g1150-place
 	$(CHECK) g1150-check-vt $(G1150_SUB) check-vt
 	$(CHECK) g1150-check-floorplan $(G1150_SUB) check-floorplan
