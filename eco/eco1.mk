@@ -81,7 +81,9 @@ ECO1_KEEP = $(addprefix -o $(ECO1_LAYOUT)/6_final.,odb def spef)
 ECO1_ENV = $(subst $(abspath $(ECO1_BASE_LAYOUT)),$(abspath $(ECO1_LAYOUT)),$(FINISH_ENV)) \
   ECO_FROM=$(abspath $(ECO1_BASE_LAYOUT))/6_final.odb ECO_PATCH=$(abspath $(ECO1_PATCH))
 
-ifneq ($(LAYOUT_DIR),$(ECO1_LAYOUT))
+# Only a make on the 1.0 folder has the ECO stage: another level's make, which reads the 1.1 DEF,
+# would otherwise run it with its own folder and settings.
+ifeq ($(LAYOUT_DIR),$(ECO1_BASE_LAYOUT))
 $(eval $(call layout_inputs,6_eco1,$(FINISH_COMMON) flow/eco_functional.tcl $(ECO1_PATCH) \
   $(ECO1_BASE_LAYOUT)/6_final.odb $(ECO1_BASE_LAYOUT)/6_final.spef,$(ECO1_LAYOUT)))
 
