@@ -14,6 +14,21 @@ evenlode_rvd,setup_slack_ns,0.017587
 evenlode_rvd,synth_cells,102967
 evenlode_rvd,timed_endpoints,120726
 evenlode_rvd,wire_length_um,1.01771e+06
+evenlode_rvd_1150,bench_preview_pixels_per_cycle,3.959
+evenlode_rvd_1150,cell_area_um2,20464.8
+evenlode_rvd_1150,core_area_um2,70192.6
+evenlode_rvd_1150,die_area_um2,72563.6
+evenlode_rvd_1150,die_aspect,1.58687
+evenlode_rvd_1150,excepted_endpoints,4516
+evenlode_rvd_1150,exceptions,18
+evenlode_rvd_1150,hold_slack_ns,0.008169
+evenlode_rvd_1150,max_delays_ns,10.869
+evenlode_rvd_1150,period_ns,0.869
+evenlode_rvd_1150,power_mw,153.922
+evenlode_rvd_1150,setup_slack_ns,0.021215
+evenlode_rvd_1150,synth_cells,103748
+evenlode_rvd_1150,timed_endpoints,120746
+evenlode_rvd_1150,wire_length_um,988959
 evenlode_rvd_eco1,bench_preview_pixels_per_cycle,3.959
 evenlode_rvd_eco1,cell_area_um2,20470.5
 evenlode_rvd_eco1,core_area_um2,70192.6
