@@ -274,6 +274,86 @@ in the first version of the patch, which the present patch corrects.
      - Passed. R07's crossings check found both new synchronizers (8 of 8 items), and the scan shift
        of the ECO's routed netlist passed on all 16 chains. No test program was written.
 
+Release 1.2
+-----------
+
+The plan's section on the 1.15 GHz speed grade and its limits were reviewed by a reviewer who had
+no part in them, against the budgets and at the limits. Rows S1 to S7 below are that review's and
+are not the second reading's S1 to S4. S1 and S2 were serious, the rest minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 22 22 27
+
+   * - Row
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - S1
+     - The preview input path (``m_axis_tready`` to ``u_demosaic.u_seq``) had +23.8 ps at 0.952 ns
+       with a 475 ps outside budget. Held at 475 ps at 0.869 ns it would lose all 83 ps, and no
+       tree lever reaches it, since port budgets count from the mean arrival.
+     - The stream and preview budgets keep the specification's shares of the period (40% and 50%,
+       347.6 ps and 434.5 ps), in the limits and in the grade's constraints.
+     - Sign-off slack of the preview input paths at SS in the recorded run
+     - Passed. In R11 the preview input path is the grade's worst setup path at SS, +21.2 ps
+       (``m_axis_tready`` to ``u_demosaic.u_seq.reserved[2]``), against +22.2 ps in 1.1 with the
+       router's extraction. No RTL change (registered ``m_axis_tready``) was needed.
+   * - S2
+     - The frozen table compares signal pins only, so a new grid could move the straps off the
+       chip's feed points and still pass IR on regenerated sources.
+     - The grade uses release 1.1's power sources unchanged, and an own check holds every point
+       on an M7 strap of its own net in the final DEF.
+     - ``make check-feed-points`` on the grade's final DEF; ``make negative-feed-points``
+     - Passed. The check found all 79 points (40 ``VDD``, 39 ``VSS``) on M7 straps of their own net in
+       the grade's final DEF in R11's own checks. On a copy of a final DEF with the ``VSS`` strap at
+       x 41.856 um moved 2.048 um, it failed with 5 of 39 ``VSS`` points on no strap.
+   * - S3
+     - Faster registers shorten clock to output at FF, and 1,537 scan links had less than 15 ps of
+       hold slack.
+     - Hold repair is counted as a cost of the grade.
+     - Hold at FF in the recorded run, with the hold buffers counted
+     - Passed. R11's hold slack is +8.2 ps at FF, +15.1 ps at TT and +20.6 ps at SS. The repair
+       made 1,181 scan flops LVT or SLVT (1.1: 323) and placed 6,393 hold buffers (1.1: 6,806,
+       counted by name in the final DEFs).
+   * - S4
+     - The frozen outline bounds the area: the floorplan check's 57% to 59% band on the 1.1 core
+       leaves the netlist 5% less to 2% more cell area than 1.1's.
+     - The plan states the band.
+     - Floorplan own check on the grade
+     - Passed. The grade's netlist has 0.7% more cell area than 1.1's after the scan swap (18,826.7
+       against 18,696.2 um2), and the floorplan check found a start utilization of 58.65% on the
+       1.1 core (R11's own checks).
+   * - S5
+     - Cones, faster registers and hold repair share one SLVT budget of 32% of cells.
+     - The plan states it.
+     - SLVT own check on the grade's routed netlist
+     - Passed. The SLVT check found 13,124 of 118,166 logic cells (11.1%) in the grade's routed
+       netlist, against 5.5% in 1.1 (R11's own checks). The repair's threshold swaps used it, on
+       logic and on 142 scan flops (1.1: 56).
+   * - S6
+     - The IR lever was aimed at M7, while the worst node lay 9 um from its feed point, in the vias
+       and M4 and M5 over a coefficient file.
+     - The plan starts with M5 straps and more V4 to V6 cuts over the coefficient files.
+     - Sign-off IR on the grade, with the drop map picture
+     - Passed. R11's drop is 2.80% on ``VDD`` and 2.85% on ``VSS``, still worst over the lane 0
+       and lane 1 coefficient files (``doc/ir_1150.png``, ``make g1150-picture-ir``). It stayed
+       within 3% with 1.0's grid, so no M5 strap or cut was added; the M6 and M7 shares stay
+       23.4% and 3.0%.
+   * - S7
+     - Figures and wording: the SRAM figures are rounded up, the die-area bound does not claim the
+       outline, the mean ``clk`` arrival at the port registers moves with the tree, and the scan
+       port budget of the functional constraints (40% of the period) must agree with the sign-off
+       configuration's.
+     - Limits comments corrected; the integration notes restate the arrival at each corner; the
+       grade's configuration gives the scan ports 40% of the period.
+     - Integration notes; the sign-off ``sdc`` check of the recorded run
+     - Passed. The limits carry the corrected comments. The integration notes give the new mean
+       arrivals (319.5, 243.2 and 200.8 ps at SS, TT and FF in R11). The grade's constraints give
+       the scan ports 347.6 ps in the functional mode and the configuration 40% of 0.869 ns, and
+       R11's ``sdc`` check passed (21 of 21 items).
+
 Sources
 -------
 

@@ -6,8 +6,8 @@ M1 to M7. The chip must route nothing of its own over the block on M1 to M7, and
 shape on M8, M9, V7, V8, V9 or Pad.
 
 Every figure in these notes names the run that made it. Release 1.1 (commit b5169d1, runs R07
-and R08) is described in its own section below; the rest of these notes holds for both releases
-unless it says otherwise. Release 1.0 is commit 9d72ba3, whose
+and R08) and release 1.2 (the 1.15 GHz grade, runs R09 to R11) are described in their own sections
+below; the rest of these notes holds for every release unless it says otherwise. Release 1.0 is commit 9d72ba3, whose
 sign-off under the release bars (run R06, from a clean checkout) passed. R06 built the same layout as
 R05 and gave the same figures. R05 is the layout of commit 151a724, built from a clean checkout, and
 its whole sign-off run. Every check of that run passed except the record
@@ -45,6 +45,82 @@ For chip integration:
 * A gate-level simulation of the chip that starts unknown now sees the handshake known after both
   resets when the ring pin falls at most 40 ns before or 10 ns after the core pin.
 * ``make handoff`` writes the 1.1 views beside those of 1.0, in ``build/eco1/layout/handoff``.
+
+Release 1.2
+-----------
+
+Release 1.2 is a 1.15 GHz speed grade of release 1.1: the same function, built anew from synthesis
+to GDS for ``clk`` at 0.869 ns at SS (level ``evenlode_rvd_1150``, sign-off configuration
+``signoff/evenlode_rvd_1150.toml``, built by ``make g1150-gds``). It takes the place of release 1.1
+on the chip.
+
+What stays:
+
+* Ports, pin shapes and their order, the outline and the keep-out are those of release 1.1, which
+  the grade's ``[frozen]`` table compares with the 1.1 routed DEF. The LEF abstract has the same
+  pins.
+* The M7 feed points are those of release 1.1 (``signoff/power_sources.toml``), and an own check
+  (``make check-feed-points``) holds each on a strap of its own net in the grade's final DEF.
+* The ring clock, its 4.5 ns budgets, the shift mode at 100 MHz, the resets and their crossings,
+  the throughput in cycles (3.959 pixels a cycle on the workload) and the testbench.
+
+What changes for the chip:
+
+* ``clk`` runs at 0.869 ns. The stream and preview budgets are 40% and 50% of that period:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports
+       - Release 1.1 (ps)
+       - Release 1.2 (ps)
+     * - ``s_axis_*``, inputs and outputs
+       - 380
+       - 347.6
+     * - ``m_axis_*``, inputs and outputs
+       - 475
+       - 434.5
+     * - ``scan_in*``, ``scan_out*`` in the functional mode (chains 0 to 14)
+       - 380.8
+       - 347.6
+
+* The tree is the grade's own, so the mean clock arrival at the port registers, from which the
+  budgets count, is new (R11 sign-off):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner (R11 sign-off)
+       - ``clk`` mean arrival (ps)
+       - ``ring_clk`` mean arrival (ps)
+       - ``clk`` in release 1.1 (R07, ps)
+     * - SS
+       - 319.5
+       - 226.2
+       - 358.3
+     * - TT
+       - 243.2
+       - 175.2
+       - 275.4
+     * - FF
+       - 200.8
+       - 146.8
+       - 228.8
+
+  The ``clk`` port registers lie within 17.2 ps of the mean at SS (295 registers), and the
+  clock skew is 37.1 ps, the largest clock slew 34.1 ps at TT.
+
+* The netlist, the placement and the scan chains are the grade's own. All 27,467 scan flops are on
+  the 16 chains, which now include the five flops that release 1.1 left off; the four flops of the
+  two reset synchronizers stay off, as in 1.0. Chains 0 to 14 hold 1,751 to 1,753 flops and chain
+  15 (``ring_clk``) 1,180. Test patterns of 1.0 and 1.1 do not apply: the chain order is new
+  (``build/1150/layout/scan_chains.tsv``).
+* Power on the workload is 153.9 mW at TT (R11; 1.1: 141.8 mW), of which 2.54 mW is leakage and
+  108.9 mW the SRAMs' scaled figures. The static drop is 2.80% on ``VDD`` and 2.85% on ``VSS``
+  (19.6 and 19.9 mV), worst over the lane 0 and lane 1 coefficient files, from 1.1's feed points
+  (see Power below for 1.0's figures).
+* ``make handoff`` writes the grade's views, under the same file names, in
+  ``build/1150/layout/handoff``.
 
 Views
 -----
@@ -865,6 +941,11 @@ What was not checked
 - No electromigration limit was checked. The largest segment currents are given under Power.
 - There is no timing model of the shift mode.
 - The five flops that release 1.1 adds are not on the scan chains, and no test pattern covers them.
+  Release 1.2 has them on its chains.
+- Release 1.2 was signed off as a level of its own. No chip-level run has timed its views in the
+  place of 1.1's, and its hand-off timing session at SS gives +16.8 ps of setup and +19.5 ps of
+  hold (``make g1150-handoff-sta``, router parasitics) against sign-off's +21.2 ps and +20.6 ps
+  (R11).
 - The hand-off parasitics come from the router's own extraction, which reads 7.6% more wire
   capacitance than sign-off's, so a chip-level timing run on the hand-off views finds 7 ps less
   setup slack than sign-off at SS (+10.6 against +17.6 ps) and 0.3 ps more hold slack at FF (the

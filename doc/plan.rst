@@ -482,3 +482,87 @@ on top of M9. Left in, V9 follows M7 in the LEF's layer order and reads as a cut
 no via to define it, and the router's checker stops on it (DRT-0233, run R04). The script's own check
 compares every file it writes with the kit's and fails when any of the six layers remains or anything
 else differs. The final GDS must have no shape on any of the six layers.
+
+Speed grade 1.15 GHz
+--------------------
+
+Release 1.2 is a faster part with the function of release 1.1: ``clk`` at 0.869 ns at SS, 0.63 V,
+100 C, as its own level ``evenlode_rvd_1150`` with its own limits. Every other target of 1.0 stands.
+The stream and preview port budgets keep the specification's shares of the period, 40% and 50%
+(347.6 ps and 434.5 ps), because the chip's side of each path runs on the same clock. The ring
+budget stays 4.5 ns, and the SRAM power figures for the drop are scaled by 1.15 / 1.05 and rounded
+up (6.6, 4.4, 1.65 and 1.1 mW).
+
+The part takes the place of release 1.1 on the chip, so its outline, pin shapes, pin order and
+keep-out are those of 1.1, and its power sources are 1.1's file unchanged. Inside the outline the
+grade is built anew from the patched 1.1 RTL, from synthesis to GDS, in ``build/1150``. The
+constraints ``constraints/func_1150.sdc`` and ``constraints/shift_1150.sdc`` are generated from
+those of 1.0 by ``scripts/grade_sdc.py``, which changes the core period and the stream and preview
+budgets and nothing else. The flow settings are 1.0's (``flow/evenlode_rvd_1150`` sources them) with
+the core size fixed to 1.1's 335.016 x 209.520 um.
+
+Budget and levers
+~~~~~~~~~~~~~~~~~
+
+Before the build, the worst groups of 1.0 were expected to fall short at 0.869 ns by about 70 ps
+(IDCT column accumulation), 50 ps (VLD symbol loop), 40 ps (demosaic core) and 18 ps (preview
+input), and four levers were lined up in this order: SLVT on the critical cones, faster registers
+at their ends, the tree's insertion delay and skew, and an RTL change only where a report shows a
+path the layout cannot close. The estimate took each path as 1.0 built it. The flow's timing
+repair, which sizes cells and swaps their threshold at every stage, rebuilds each path for the
+period it is given. At 0.869 ns it applied the first two levers by itself, and the grade closed
+with the flow's settings of 1.0 unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, setup at SS (router extraction)
+     - Release 1.1 at 0.952 ns (ps)
+     - Grade at 0.869 ns (ps)
+   * - IDCT column accumulation (to ``u_column.sums``)
+     - +10.5
+     - +44.3
+   * - IDCT row (to ``u_row``)
+     - +21.9
+     - +18.6
+   * - VLD symbol loop (from ``bit_pointer``)
+     - +23.9
+     - +42.7
+   * - demosaic core
+     - +31.6
+     - +36.2
+   * - preview input (from ``m_axis_tready``)
+     - +22.2
+     - +24.3
+   * - preview output (to ``m_axis_*``)
+     - +61.4
+     - +70.9
+   * - stream ports
+     - +99.8
+     - +119.7
+
+``make slack-groups`` gives these figures on the routed database of R11 with the router's own
+parasitics. With sign-off's extraction, R11 found +21.2 ps at SS, on the preview input path
+(``m_axis_tready`` to ``u_demosaic.u_seq.reserved[2]``), and +25.5 ps on the IDCT row. The
+preview input keeps about its 1.1 slack: the budget's share gives back 40.5 ps of the 83 ps, and
+repair found the rest in its cone. The SLVT share of the routed netlist rose from 5.5% to 11.1% of
+cells, within the 32% budget. The repair also made 1,181 scan flops faster (1,039 LVT and 142
+SLVT, against 267 and 56 in 1.1), and the hold repair placed 6,393 buffers against 1.1's 6,806.
+A different tree and an RTL change were not needed, so the VLD loop, the IDCT and the preview path
+are those of 1.1.
+
+Area, tree and grid
+~~~~~~~~~~~~~~~~~~~
+
+The grade's netlist has 0.7% more cell area than 1.1's after the scan swap (18,826.7 against
+18,696.2 um2), so the start utilization on the 1.1 core is 58.65%, within the floorplan check's
+57% to 59%. The macro row, the lanes and their regions are placed by the floorplan script of 1.0,
+which derives them from the core, so they stand where they stand in 1.1. The pins are put back
+where the routed 1.1 DEF has them, since the pin placer orders them by their connections, which
+the grade's netlist changes. The tree is built by the same settings. Its mean arrival at the
+``clk`` port registers is 319.5 ps at SS (1.1: 358.3 ps), which moves the port budgets' reference
+(R11). The grid is 1.0's. The drop rose with the power (153.9 mW against 141.8 mW on the
+workload, R11 and R07), from 2.59% and 2.62% to 2.80% on ``VDD`` and 2.85% on ``VSS``, within
+the 3% limit, with the worst nodes still over the lane 0 and lane 1 coefficient files. M5 straps
+and more V4 to V6 cuts over the coefficient files were therefore not needed, and the M6 and M7
+strap shares stay 23.4% and 3.0%.

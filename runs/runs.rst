@@ -88,3 +88,30 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,470
+   * - R09 release 1.2, first build and probes
+     - cdf45a2, 84c8e03
+     - GDS, sign-off with ``--only`` and ``--early``
+     - +13.4 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0
+     - -
+   * - R10 release 1.2, first whole run
+     - f22d94d
+     - whole sign-off, stopped at FAIL (frozen pins)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+   * - R11 release 1.2, record
+     - 92060df
+     - GDS, whole sign-off, PASS
+     - +21.2 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 20,465

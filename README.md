@@ -4,7 +4,8 @@ Evenlode-RVD is the raw-video decoder and preview demosaic of a cinema monitor p
 DCT-coded Bayer tiles of 64 x 16 photosites from a 64-bit AXI4-Stream, decodes them in five lanes and
 sends a full-resolution RGB preview, four 30-bit pixels per beat, on a 128-bit AXI4-Stream. Its
 registers sit on the chip's register ring, on a clock of their own. The block is one flat level,
-`evenlode_rvd`, in ASAP7 with the metal stack cut to M1 to M7, at 1.05 GHz.
+`evenlode_rvd`, in ASAP7 with the metal stack cut to M1 to M7, at 1.05 GHz, and as a 1.15 GHz speed
+grade (level `evenlode_rvd_1150`).
 
 ![Placed units](doc/units.png)
 
@@ -13,8 +14,19 @@ named by role: the edge-row SRAMs and reorder banks along the north edge, and ea
 SRAM and coefficient file at the south edge. The hatched square is the 30 x 30 um keep-out. The routed
 layout is in `doc/layout_routed.png`. Both pictures are made by `make picture-units picture-final`.
 The 20 cells that release 1.1 adds are highlighted in `doc/eco1_cells.png` (`make eco1-picture`).
+The routed 1.15 GHz grade is in `doc/layout_1150.png` (`make g1150-picture`) and its static drop
+map in `doc/ir_1150.png` (`make g1150-picture-ir`).
 
 ## Status
+
+Release 1.2 is commit 752e9ae, a speed grade of release 1.1: the same function, built anew from synthesis
+to GDS for `clk` at 0.869 ns (1.15 GHz) at SS, as its own level `evenlode_rvd_1150`
+(`signoff/evenlode_rvd_1150.toml`, built by `make g1150-gds`). It takes the place of release 1.1 on
+the chip: outline, pin shapes, pin order, keep-out and supply feed points are 1.1's. The stream and
+preview port budgets are 40% and 50% of the new period, and the mean clock arrival, power and drop
+are new (`doc/integration.rst`, section Release 1.2). No RTL change was needed: synthesis at the new
+period and the flow's repair, which moved cells and 1,181 scan flops to faster thresholds, closed
+it with the flow settings of 1.0, and the clock tree was not changed. Its recorded sign-off run (R11, `--record`, on the layout of 92060df, which 752e9ae rebuilds unchanged) ended in SIGNOFF PASS with 29 checks passed; the run under the release bars from a clean checkout (R12) is still to be made. The 1.2 figures below are R11's. Records are in `runs/` (`r09_r12_release_1_2.rst`).
 
 Release 1.1 is commit b5169d1 (tag `v1.1`), a functional ECO on the routed database of release
 1.0. It brings the commit handshake between the two clocks out of both resets known and idle, also
@@ -28,8 +40,9 @@ checks passed and none open. Records are in `runs/` (`r07_r08_release_1_1.rst`).
 are R07's, the recorded run, which R08 matched; R08 alone had the twelve bench runs.
 
 Release 1.0 is commit 9d72ba3 (tag `v1.0`), signed off under the release bars in run R06. Its RTL
-and layout scripts are unchanged, so `make final` still rebuilds its database, with the same DEF
-as R06's. The 1.1 flow starts from that database.
+is unchanged and `make final` still rebuilds its database with the same DEF as R06's, and
+`make eco1-layout` the 1.1 database with R07's; `make signoff` compares both with the hashes in
+`runs/release_defs.sha256`. The 1.1 flow starts from the 1.0 database.
 
 ### RTL freeze
 
@@ -40,27 +53,30 @@ which make applies to a copy under `build/eco1/src`.
 
 ## Targets and results
 
-| Target | Limit | Release 1.1 (R07) | Release 1.0 (R06) | Source |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns | setup slack +17.6 ps | +17.6 ps | sign-off slack |
-| Hold at SS, TT and FF | 0 ps | +25.9, +13.7 and +7.4 ps | the same | sign-off slack |
-| Scan shift at 100 MHz | 10 ns | setup slack +3.94 ns at SS | +4.04 ns | sign-off slack |
-| Static IR drop per rail | at most 3% | 2.59% (VDD), 2.62% (VSS) | the same | sign-off ir |
-| Port registers against the mean clock arrival | within 30 ps | 15.7 ps (`clk`) | 15.7 ps | sign-off clocks, own check |
-| M6 and M7 strap track share | at most 30% each | 23.4% and 3.0% | the same | own check |
-| Shapes on M8, M9, V7, V8, V9 and Pad | 0 | 0 on each | 0 on each | own check on the GDS |
-| Preview throughput, sustained workload | at least 3.8 pixels per cycle | 3.959 | 3.959 | sign-off bench |
-| All 18 SRAMs at full size | 21,471 um2 | 21,471.5 um2 | the same | sign-off goals |
-| Die area and aspect | at most 74,000 um2, 1.52 to 1.68 | 72,563.6 um2, 1.587 | the same | sign-off goals |
-| Keep-out, 30 x 30 um at the south-east corner | empty on every layer | empty | empty | own check |
-| DRC and LVS | no error beyond a stock block's | pass | pass | sign-off drc, lvs |
-| Routing on M1 to M7 | no open, short or violation | pass, 0 router violations | the same | sign-off routing |
-| Testbench | every run passes | eleven runs and the gate-level runs; twelve in R08 | eleven | sign-off bench, gatesim |
-| Four-state reset, routed netlist | no unknown control output | pass at pin skews -40, -10, 0, +10 ns | fails (listed) | own check |
-| Coverage | per the limits | 99.6% of lines, 99.0% of branches | the same | sign-off coverage |
-| Mutants | per the limits | 93.3% of all, 95% of control; 96.7% and 95% in R08 | 96.7%, 95% | sign-off mutants |
-| Power on the workload | reported | 141.8 mW | 141.8 mW | sign-off power |
-| Cells | about 78,000 planned, corrected to about 103,000 | 118,004 placed, 102,953 synthesized | 117,990, 102,967 | sign-off size, placement |
+| Target | Limit | Release 1.2 (R11) | Release 1.1 (R07) | Release 1.0 (R06) | Source |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns; 0.869 ns for 1.2 | setup slack +21.2 ps at 0.869 ns | +17.6 ps at 0.952 ns | +17.6 ps | sign-off slack |
+| Hold at SS, TT and FF | 0 ps | +20.6, +15.1 and +8.2 ps | +25.9, +13.7 and +7.4 ps | the same as 1.1 | sign-off slack |
+| Scan shift at 100 MHz | 10 ns | setup slack +3.93 ns at SS | +3.94 ns | +4.04 ns | sign-off slack |
+| Stream and preview port budgets | 380 and 475 ps; 40% and 50% of the period for 1.2 | met (347.6 and 434.5 ps) | met | met | sign-off sdc, slack |
+| Static IR drop per rail | at most 3% (1.2: SRAM figures scaled by 1.15 / 1.05) | 2.80% (VDD), 2.85% (VSS) | 2.59%, 2.62% | the same as 1.1 | sign-off ir |
+| Port registers against the mean clock arrival | within 30 ps | 17.2 ps (`clk`, mean 319.5 ps at SS) | 15.7 ps (mean 358.3 ps) | 15.7 ps | sign-off clocks, own check |
+| SLVT share of cells | at most 32% | 11.1% | 5.5% | 5.5% | own check |
+| M6 and M7 strap track share | at most 30% each | 23.4% and 3.0% | 23.4% and 3.0% | the same | own check |
+| Supply feed points on their own straps | all | 79 of 79 on 1.1's points | 79 of 79 | 79 of 79 | own check |
+| Shapes on M8, M9, V7, V8, V9 and Pad | 0 | 0 on each | 0 on each | 0 on each | own check on the GDS |
+| Preview throughput, sustained workload | at least 3.8 pixels per cycle | 3.959 (4.56 Gpixel/s) | 3.959 (4.16 Gpixel/s) | 3.959 | sign-off bench |
+| All 18 SRAMs at full size | 21,471 um2 | 21,471.5 um2 | the same | the same | sign-off goals |
+| Die area and aspect | at most 74,000 um2, 1.52 to 1.68 | 72,563.6 um2, 1.587 (1.1's outline) | the same | the same | sign-off goals, frozen |
+| Keep-out, 30 x 30 um at the south-east corner | empty on every layer | empty | empty | empty | own check |
+| DRC and LVS | no error beyond a stock block's | pass | pass | pass | sign-off drc, lvs |
+| Routing on M1 to M7 | no open, short or violation | pass, 0 router violations | pass | pass | sign-off routing |
+| Testbench | every run passes | twelve runs and the gate-level runs | eleven; twelve in R08 | eleven | sign-off bench, gatesim |
+| Four-state reset, routed netlist | no unknown control output | pass at pin skews -40, -10, 0, +10 ns | pass at the same skews | fails (listed) | own check |
+| Coverage | per the limits | 99.6% of lines, 99.2% of branches | 99.6%, 99.0% | the same as 1.1 | sign-off coverage |
+| Mutants | per the limits | 96.7% of all, 95% of control | 93.3%, 95%; 96.7% and 95% in R08 | 96.7%, 95% | sign-off mutants |
+| Power on the workload | reported | 153.9 mW | 141.8 mW | 141.8 mW | sign-off power |
+| Cells | about 78,000 planned, corrected to about 103,000 | 118,166 placed, 103,748 synthesized | 118,004, 102,953 | 117,990, 102,967 | sign-off size, placement |
 
 The ECO's own targets, as goals of its sign-off configuration, all held in R07: at most 60 cells
 added (20), at most 10 removed (6), at most 2,000 nets rerouted (78), setup at SS and hold at FF no
@@ -77,7 +93,11 @@ V8 and also V9 and Pad; constraints for both modes; the flow from synthesis to G
 functional ECO stage on the routed database; every own check in `make signoff` and
 `make eco1-own-checks`, each seen to fail on a bad input (`make check-negatives`); the hand-off views
 of both releases (`make handoff`), read in a plain timing session; a fresh review of the 1.1 change,
-whose rows are in `doc/design_review.rst`; sign-off of 1.0 (R06) and of 1.1 (R07, R08).
+whose rows are in `doc/design_review.rst`; sign-off of 1.0 (R06) and of 1.1 (R07, R08). For
+release 1.2: the grade's level with its generated constraints, its build from synthesis to GDS on
+the 1.1 outline, pins and feed points, all flops but the four reset-synchronizer stages on the 16
+balanced chains, its own checks (`make g1150-own-checks`, with the feed-point check of review row
+S2), its hand-off views, the review rows S1 to S7, and its recorded sign-off (R11).
 
 Open, and listed:
 
@@ -91,15 +111,17 @@ Open, and listed:
   reset runs were added, and R08's runs killed it.
 - Dropping only the core's echo in both resets is not seen at the ports in two-valued runs, and the
   test of review row E4 cannot show from the ports that it reached its window.
-- The five new flops of 1.1 are not on the scan chains.
+- The five new flops of 1.1 are not on the scan chains of 1.1; they are on those of 1.2.
 - The hand-off SPEF comes from the router's extraction, which reads 7.6% more wire capacitance than
   sign-off's, so the hand-off timing session gives +10.6 ps of setup where sign-off gives +17.6 ps
-  (explained in the record of R07 and R08). In shift mode, a plain timer with the kit's clock-gate
+  (explained in the record of R07 and R08); for 1.2 the session gives +16.8 ps against R11's
+  +21.2 ps. In shift mode, a plain timer with the kit's clock-gate
   model leaves the gated registers untimed.
 - Not checked: the SRAMs have typical timing views only; the fast corner is extracted with the same
   RC tables as the slow one; the DRC deck runs on a sample of windows; no chip-level route has been
   made to the abstract's pins; there is no timing model of the shift mode; no whole sign-off run of
-  1.0 was made after R06. `doc/integration.rst` lists these in full.
+  1.0 was made after R06, nor of 1.1 after R08, though both DEFs rebuild unchanged; no chip-level
+  run has timed the 1.2 views in the place of 1.1's. `doc/integration.rst` lists these in full.
 
 ## Use
 
@@ -108,19 +130,21 @@ The project needs the ASAP7 kit and the flow scripts in `$FLOW_HOME`, the tools 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, the testbench, coverage and mutants of both releases, the flow through detailed routing, the early sign-off on the placed design, the slack gate, equivalence, the 1.1 ECO with its equivalence and four-state reset, and the mutant proofs |
+| `make ci` | The test command: model checks, the testbench, coverage and mutants of 1.0 and 1.1, the flow through detailed routing, the early sign-off on the placed design, the slack gate, equivalence, the 1.1 ECO with its equivalence and four-state reset, the 1.2 grade through detailed routing with its early sign-off, slack gate, equivalence, floorplan, scan and feed-point checks, and the mutant proofs |
 | `make bench` | The testbench in the simulator |
 | `make synth`, `make place`, `make final`, `make gds` | The flow, stage by stage; each stage reruns only when its inputs change |
 | `make own-checks` | The project's own checks on the final layout |
 | `make check-negatives` | Each own check on a bad input, where it must fail (about 20 minutes) |
-| `make signoff` | Both releases from a clean checkout to GDS, their own checks and their whole sign-off runs, one after the other (`SIGNOFF_PARALLEL=2` side by side, with about 72 GB; `SIGNOFF_FLAGS=--record` to write the record, or `--release` for the release bars, which compare with it) |
+| `make signoff` | Every level from a clean checkout to GDS, the 1.0 and 1.1 DEFs held to R06's and R07's hashes, then each level's own checks and whole sign-off run, one level after the other (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2` run one level; `SIGNOFF_FLAGS=--record` writes the record, `--release` applies the release bars, which compare with it) |
 | `make eco1-layout`, `make eco1-gds` | Release 1.1: the patched copy, its synthesis and the ECO stage on the routed 1.0 database |
 | `make eco1-bench`, `make eco1-own-checks`, `make eco1-signoff` | The testbench, the own checks and the whole sign-off of release 1.1 |
+| `make g1150-final`, `make g1150-gds`, `make g1150-own-checks` | Release 1.2: the grade's layout in `build/1150`, its GDS and its own checks |
+| `make slack-groups`, `make g1150-picture-ir` | Worst slack by group of the grade's budget on a routed database; the drop map of a sign-off run |
 | `make formal-mutants` | The unit-level proofs about the surviving mutants |
-| `make handoff` | The hand-off views of both releases |
+| `make handoff` | The hand-off views of every release |
 | `make picture-units picture-final` | The pictures of the placed units and the routed layout |
 
 Documents: `doc/plan.rst` (the plan and the design as built), `doc/interface.rst` (the interface
 specification), `doc/design_review.rst` (review findings and their tests), `doc/integration.rst`
-(integration reference, with what 1.1 changes for chip integration), `tb/README.rst` (the
+(integration reference, with what 1.1 and 1.2 change for chip integration), `tb/README.rst` (the
 testbench), `runs/runs.rst` (the runs).
