@@ -14,13 +14,13 @@ STAMP_DIR = build/stamps
 .PHONY: tech synth check-vt bench
 
 # A stage depends on a stamp that holds the hashes of its inputs and settings. The stamp is
-# rewritten only when they change, so a stage reruns on new content, never on a new date.
+# rewritten only when they change, so a stage reruns on new content, never on a new date. Each
+# make writes its own temporary copy, since parallel makes may check the same stamp.
 define content_stamp
 $(STAMP_DIR)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@echo '$(3)' >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new && echo '$(3)' >> $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # seven-layer technology

@@ -42,9 +42,8 @@ handoff-views: $(HANDOFF_DIR)/manifest.tsv
 define handoff_inputs
 $(HANDOFF_DIR)/stamps/$(1).sha: $(if $(filter 1,$(HANDOFF_REMAKE)),$(2),$(filter-out $(HANDOFF_BUILT),$(2))) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new || { rm -f $$@.new; exit 1; }
-	@echo '$(3)' >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new || { rm -f $$$$new; exit 1; }; echo '$(3)' >> $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # session name, script, log, further environment

@@ -36,8 +36,8 @@ picture-final: $(PICTURE_DIR)/final.png
 define layout_inputs
 $(or $(3),$(LAYOUT_DIR))/$(1).inputs: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 define layout_stage

@@ -44,7 +44,7 @@ g1150-synth: g1150-sdc eco1-src
 
 # the floorplan takes its pins from the routed 1.1 DEF
 g1150-place: g1150-synth
-	@$(MAKE) --no-print-directory eco1-layout
+	@test -s $(ECO1_LAYOUT)/6_final.def || $(MAKE) --no-print-directory eco1-layout
 	@$(G1150_SUB) place
 
 g1150-groute: g1150-place
