@@ -1,4 +1,4 @@
-R09 to R11 Release 1.2, the 1.15 GHz speed grade
+R09 to R12 Release 1.2, the 1.15 GHz speed grade
 ================================================
 
 Release 1.2 is the function of release 1.1 built anew for ``clk`` at 0.869 ns at SS, as the level
@@ -250,3 +250,24 @@ parasitics, as for 1.1. The SRAMs have typical timing views only, and the fast c
 slow corner's RC tables, as for every release.
 
 
+R12 Release
+-----------
+
+R12 is the run under the release bars, from a clean checkout of commit 752e9ae (tag ``v1.2``),
+which holds R11's rows in ``runs/signoff.csv``::
+
+   make signoff-1.2 SIGNOFF_FLAGS=--release
+
+The checkout built 1.0, 1.1 and the grade from nothing. The 1.0 and 1.1 DEFs matched R06's and
+R07's hashes, the grade's DEF came out as R11's (SHA-256 f069b12f...), and the own checks passed
+as in R11. The target took 128 minutes, with a CI run of the project beside it for the first 30,
+and ended::
+
+   PASS  frozen       4 of 4 items passed, 886 s
+   PASS  slack        42 of 42 items passed, 2936 s
+   PASS  ir           2 of 2 items passed, 5681 s
+   PASS  routing      6 of 6 items passed, 6467 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS evenlode_rvd_1150: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of its report equals R11's but the RTL simulation time.

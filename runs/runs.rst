@@ -115,3 +115,12 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,465
+   * - R12 release 1.2, release
+     - 752e9ae
+     - GDS, release sign-off, PASS
+     - +21.2 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 20,465

@@ -19,14 +19,17 @@ map in `doc/ir_1150.png` (`make g1150-picture-ir`).
 
 ## Status
 
-Release 1.2 is commit 752e9ae, a speed grade of release 1.1: the same function, built anew from synthesis
+Release 1.2 is commit 752e9ae (tag `v1.2`), a speed grade of release 1.1: the same function, built anew from synthesis
 to GDS for `clk` at 0.869 ns (1.15 GHz) at SS, as its own level `evenlode_rvd_1150`
 (`signoff/evenlode_rvd_1150.toml`, built by `make g1150-gds`). It takes the place of release 1.1 on
 the chip: outline, pin shapes, pin order, keep-out and supply feed points are 1.1's. The stream and
 preview port budgets are 40% and 50% of the new period, and the mean clock arrival, power and drop
 are new (`doc/integration.rst`, section Release 1.2). No RTL change was needed: synthesis at the new
 period and the flow's repair, which moved cells and 1,181 scan flops to faster thresholds, closed
-it with the flow settings of 1.0, and the clock tree was not changed. Its recorded sign-off run (R11, `--record`, on the layout of 92060df, which 752e9ae rebuilds unchanged) ended in SIGNOFF PASS with 29 checks passed; the run under the release bars from a clean checkout (R12) is still to be made. The 1.2 figures below are R11's. Records are in `runs/` (`r09_r12_release_1_2.rst`).
+it with the flow settings of 1.0, and the clock tree was not changed. Its recorded sign-off run (R11, `--record`, on the layout of 92060df, which 752e9ae rebuilds
+unchanged) ended in SIGNOFF PASS with 29 checks passed, and the run under the release bars from a
+clean checkout of 752e9ae (R12) also ended in SIGNOFF PASS, with 30 checks passed and none open;
+its figures equal R11's. The 1.2 figures below are R11's. Records are in `runs/` (`r09_r12_release_1_2.rst`).
 
 Release 1.1 is commit b5169d1 (tag `v1.1`), a functional ECO on the routed database of release
 1.0. It brings the commit handshake between the two clocks out of both resets known and idle, also
@@ -97,7 +100,7 @@ whose rows are in `doc/design_review.rst`; sign-off of 1.0 (R06) and of 1.1 (R07
 release 1.2: the grade's level with its generated constraints, its build from synthesis to GDS on
 the 1.1 outline, pins and feed points, all flops but the four reset-synchronizer stages on the 16
 balanced chains, its own checks (`make g1150-own-checks`, with the feed-point check of review row
-S2), its hand-off views, the review rows S1 to S7, and its recorded sign-off (R11).
+S2), its hand-off views, the review rows S1 to S7, and its sign-off (R11, R12).
 
 Open, and listed:
 
