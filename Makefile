@@ -104,6 +104,7 @@ include flow/finish.mk
 include checks.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include flow/level.mk
 include grade/g1150.mk
 include tests/formal/formal.mk
 

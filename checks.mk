@@ -76,8 +76,8 @@ own-checks: final gds
 	$(CHECK) equivalence $(MAKE) equivalence NETLIST=$(SCAN_DIR)/6_final.v
 
 # Every level from a clean checkout to GDS, then for each the own checks and the whole
-# sign-off, one level after the other: one whole run peaks at about 36 GB. Releases 1.0 and 1.1
-# must rebuild the DEFs of their recorded runs (R06 and R07), whose hashes are committed.
+# sign-off, one level after the other: one whole run peaks at about 36 GB. Each released level
+# must rebuild the DEF of its recorded run, whose hash is committed.
 SIGNOFF_PARALLEL ?= 1
 
 .PHONY: release-databases signoff-1.2
@@ -91,6 +91,7 @@ release-databases: tech
 	cmp signoff/power_sources.toml build/power_sources.toml || \
 	  { echo "signoff/power_sources.toml is out of date: copy build/power_sources.toml"; exit 1; }
 	$(MAKE) eco1-gds eco1-netlist
+	$(MAKE) g1150-gds g1150-netlist
 	sha256sum -c runs/release_defs.sha256
 
 signoff-1.0: release-databases

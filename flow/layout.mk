@@ -8,6 +8,8 @@ LAYOUT_TRACKS ?= build/tech/make_tracks_7m.tcl
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 # files that a level's floorplan reads besides the netlist
 LAYOUT_FLOORPLAN_INPUTS ?=
+# the stage that detailed placement starts from: the scan stitch, or the spare cells after it
+LAYOUT_PLACE_FROM ?= 3_2_scan_stitch
 
 # pictures for the documents, written to a folder of their own if asked
 PICTURE_DIR ?= $(LAYOUT_DIR)
@@ -20,7 +22,7 @@ LAYOUT_COMMON = flow/util.tcl flow/$(LAYOUT_DESIGN)/setup.tcl \
 LAYOUT_ENV = DESIGN=$(LAYOUT_DESIGN) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
   NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC=$(abspath $(LAYOUT_SDC)) \
   TECH_LEF=$(abspath $(LAYOUT_TECH_LEF)) SET_RC=$(abspath $(LAYOUT_SET_RC)) TRACKS=$(abspath $(LAYOUT_TRACKS)) \
-  PLATFORM_DIR=$(LAYOUT_PLATFORM)
+  PLATFORM_DIR=$(LAYOUT_PLATFORM) PLACE_FROM=$(LAYOUT_PLACE_FROM)
 
 .PHONY: floorplan place groute check-floorplan picture picture-units picture-final layout-clean
 
@@ -55,7 +57,7 @@ $(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,flow/floorplan.tcl f
 $(eval $(call layout_stage,2_2_scan_swap,flow/scan_swap.tcl,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_1_floorplan.odb))
 $(eval $(call layout_stage,2_floorplan,flow/pdn.tcl,flow/pdn.tcl,$(LAYOUT_DIR)/2_2_scan_swap.odb))
 $(eval $(call layout_stage,3_1_global_place,flow/global_place.tcl,flow/global_place.tcl,$(LAYOUT_DIR)/2_floorplan.odb))
-$(eval $(call layout_stage,3_place,flow/place.tcl,flow/place.tcl,$(LAYOUT_DIR)/3_2_scan_stitch.odb))
+$(eval $(call layout_stage,3_place,flow/place.tcl,flow/place.tcl,$(LAYOUT_DIR)/$(LAYOUT_PLACE_FROM).odb))
 $(eval $(call layout_stage,3_groute,flow/groute.tcl,flow/groute.tcl,$(LAYOUT_DIR)/3_place.odb))
 
 $(eval $(call layout_inputs,check_floorplan,scripts/check_floorplan.tcl flow/$(LAYOUT_DESIGN)/setup.tcl $(LAYOUT_TECH_LEF) $(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/3_place.def))

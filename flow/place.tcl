@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] util.tcl]
 
-# chains are stitched between global placement and repair
-open_stage 3_2_scan_stitch
+# chains are stitched between global placement and repair, and spare cells added after them
+open_stage $::env(PLACE_FROM)
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
