@@ -101,11 +101,13 @@ include tools/equivalence.mk
 include flow/layout.mk
 include flow/scan.mk
 include flow/finish.mk
+include flow/spares_check.mk
 include checks.mk
 include flow/handoff.mk
 include eco/eco1.mk
 include flow/level.mk
 include grade/g1150.mk
+include base/spares.mk
 include tests/formal/formal.mk
 
 FORCE:

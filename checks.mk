@@ -80,10 +80,10 @@ own-checks: final gds
 # must rebuild the DEF of its recorded run, whose hash is committed.
 SIGNOFF_PARALLEL ?= 1
 
-.PHONY: release-databases signoff-1.2
+.PHONY: release-databases signoff-1.2 signoff-1.3
 
 signoff: tech release-databases
-	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-1.0 signoff-1.1 signoff-1.2
+	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
 release-databases: tech
 	$(MAKE) final gds scan-netlist SCAN_STAGE=6_final
@@ -92,6 +92,7 @@ release-databases: tech
 	  { echo "signoff/power_sources.toml is out of date: copy build/power_sources.toml"; exit 1; }
 	$(MAKE) eco1-gds eco1-netlist
 	$(MAKE) g1150-gds g1150-netlist
+	$(MAKE) spares-gds spares-netlist
 	sha256sum -c runs/release_defs.sha256
 
 signoff-1.0: release-databases
@@ -105,6 +106,10 @@ signoff-1.1: release-databases
 signoff-1.2: release-databases
 	$(MAKE) g1150-own-checks
 	$(MAKE) g1150-signoff-run
+
+signoff-1.3: release-databases
+	$(MAKE) spares-own-checks
+	$(MAKE) spares-signoff-run
 
 # SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv, or --release, which compares
 # with it; the command refuses the two together

@@ -18,8 +18,11 @@ HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).sp
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODE_NAMES),$(HANDOFF_NAME)_$(mode).sdc)
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(HANDOFF_MODEL_MODE)_$(corner).lib)
 HANDOFF_SETUP = $(HANDOFF_DIR)/seven_layer.tcl
+# a level with spare cells also hands off their map
+HANDOFF_SPARES ?= 0
+HANDOFF_SPARE_MAP = $(if $(filter 1,$(HANDOFF_SPARES)),$(HANDOFF_NAME)_spares.tsv)
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBERTY) $(HANDOFF_SPEFS) \
-  $(HANDOFF_SDCS) $(HANDOFF_SETUP)
+  $(HANDOFF_SDCS) $(HANDOFF_SETUP) $(HANDOFF_SPARE_MAP)
 
 HANDOFF_SESSION = flow/util.tcl flow/finish.tcl flow/$(LAYOUT_DESIGN)/setup.tcl flow/$(LAYOUT_DESIGN)/clock.tcl \
   $(LAYOUT_TECH_LEF) $(LAYOUT_DIR)/6_final.odb
@@ -54,6 +57,16 @@ define handoff_session
 	@$(HANDOFF_ENV) $(4) $(PNR) $(2) > $(HANDOFF_DIR)/logs/$(3).log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$(3).log; exit 1; }
 	@grep -h '^figure' $(HANDOFF_DIR)/logs/$(3).log || true
 endef
+
+# spare-cell map of the final DEF, written by the spare-grid check
+$(eval $(call handoff_inputs,spares,$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/spare_map.tsv $(LAYOUT_DIR)/scan_chains.tsv \
+  scripts/check_spares.py $(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS)))
+$(HANDOFF_NAME)_spares.tsv: $(HANDOFF_DIR)/stamps/spares.sha
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "handoff: spare-cell map"
+	@python3 scripts/check_spares.py --write-map $@ $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/spare_map.tsv \
+	  $(LAYOUT_DIR)/scan_chains.tsv $(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS) > $(HANDOFF_DIR)/logs/spares.log 2>&1 \
+	  || { rm -f $@; tail -5 $(HANDOFF_DIR)/logs/spares.log; exit 1; }
 
 # GDS, with the removed-layer count on the copy
 $(eval $(call handoff_inputs,gds,$(LAYOUT_DIR)/6_final.gds scripts/check_removed_layers.py $(FINISH_KIT_LYT)))

@@ -95,6 +95,22 @@ set dbu [$block getDbUnitsPerMicron]
 set utilization [expr {100.0 * [used_area $block] / $free}]
 puts [format "info  placed utilization %.2f%%" $utilization]
 
+# spare cells, which the start does not hold, beside the start figure
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[string match spare_c* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+    incr spare_count
+  }
+}
+if {$spare_count} {
+  set start_utilization [expr {100.0 * [used_area $start] / $free}]
+  puts [format "info  start utilization with %d spare cells (%.1f um2) %.2f%%" $spare_count $spare_area \
+    [expr {$start_utilization + 100.0 * $spare_area / $free}]]
+}
+
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
   [format "die %.3f x %.3f um, aspect %.3f" [um $block [$die dx]] [um $block [$die dy]] $aspect]
@@ -285,15 +301,23 @@ foreach inst $lanes {
   verdict $ok "[$inst getName] [$inst getOrient] at [format %.2f,%.2f [um $block [$box xMin]] [um $block [$box yMin]]]"
 }
 
-# scan twins
+# scan twins; spare flops, which hold no function, are a class of their own
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^DFF[HL]Q} $master]} {
-    lappend plain [$inst getName]
+    if {[regexp {^spare_c\d+_dff\d$} [$inst getName]]} {
+      incr spare_flops
+    } else {
+      lappend plain [$inst getName]
+    }
   }
 }
 verdict [expr {[llength $plain] == 0}] "every flop without set or clear is a scan flop [lrange $plain 0 4]"
+if {$spare_flops} {
+  puts "info  spare flops, off the chains: $spare_flops"
+}
 
 if {$failures} {
   puts "floorplan check: $failures failed"

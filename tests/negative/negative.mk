@@ -2,7 +2,7 @@ NEGATIVE_DIR = build/negative
 NEGATIVE_FROM ?= $(LAYOUT_DIR)
 NEGATIVE_EXPECT = tests/negative/expect_fail.sh
 NEGATIVE_CASES = seven-layer-removed seven-layer-changed layers straps vt floorplan keepout clock feed-points \
-  grade-sdc slack scan-shift reset-x equivalence formal
+  spares grade-sdc slack scan-shift reset-x equivalence formal
 
 # The checks run on the technology and synthesis as they are, and their stamps are kept
 # apart, so that a bad input never starts a rebuild or changes the stamps of the real runs.
@@ -80,6 +80,24 @@ negative-feed-points:
 	  -e '^FAIL  VSS: 5 of [0-9]+ feed points off .*, such as \(41\.856, [0-9.]+\), which is on no M7 strap' \
 	  -e '^pass  VDD: ' -e '^check_feed_points: failed, 5 of ' \
 	  -- $(NEGATIVE_MAKE) check-feed-points LAYOUT_DIR=$(NEGATIVE_DIR)/feed_points -o $(NEGATIVE_DIR)/feed_points/6_final.def
+
+# A grid cluster in the middle of the core taken out of a DEF with spares, cells and tie nets,
+# with the spare map kept as it was. Without it, flops around (227, 83) um are up to 18 um from
+# the next cluster.
+NEGATIVE_SPARES_CLUSTER ?= spare_c064
+NEGATIVE_SPARES_FROM ?= build/spares/layout
+
+negative-spares:
+	$(call negative_need,$(NEGATIVE_SPARES_FROM)/6_final.def $(NEGATIVE_SPARES_FROM)/spare_map.tsv $(NEGATIVE_SPARES_FROM)/scan_chains.tsv)
+	@mkdir -p $(NEGATIVE_DIR)/spares/reports
+	$(call negative_run,python3 tests/negative/bad_spares.py $(NEGATIVE_SPARES_FROM)/6_final.def \
+	  $(NEGATIVE_DIR)/spares/6_final.def $(NEGATIVE_SPARES_CLUSTER),$(NEGATIVE_DIR)/spares/bad.log)
+	@cp $(NEGATIVE_SPARES_FROM)/spare_map.tsv $(NEGATIVE_SPARES_FROM)/scan_chains.tsv $(NEGATIVE_DIR)/spares/
+	@$(NEGATIVE_EXPECT) spares $(NEGATIVE_DIR)/spares.log \
+	  -e '^FAIL  clusters: [0-9]+ in the DEF, [0-9]+ in the spare map .*, missing from the DEF: $(NEGATIVE_SPARES_CLUSTER)$$' \
+	  -e '^FAIL  reach: [0-9]+ of [0-9]+ flops within 15.0 um' -e '^check_spares: failed' \
+	  -- $(NEGATIVE_MAKE) check-spares LAYOUT_DIR=$(NEGATIVE_DIR)/spares \
+	  $(addprefix -o $(NEGATIVE_DIR)/spares/,6_final.def spare_map.tsv scan_chains.tsv)
 
 # The speed grade's constraints: a committed copy with the preview budget left at 1.0's 475 ps,
 # and a source constraint file with one stream budget line taken out.
