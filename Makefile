@@ -105,6 +105,7 @@ include flow/spares_check.mk
 include checks.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include eco/metal1.mk
 include flow/level.mk
 include grade/g1150.mk
 include base/spares.mk

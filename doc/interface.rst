@@ -369,6 +369,23 @@ EMPTY the empty tiles inserted for a bad sync in mid-frame or for the positions
 a mid-frame sof leaves out. The sticky errors and the four counters are
 cleared by a core reset and by every load of the active set.
 
+Release 1.3.1
+~~~~~~~~~~~~~
+
+Release 1.3.1 is a change made on the metal layers of release 1.3. It differs
+from the register map above in two points only; everything else, including
+TILES and FRAMES counting modulo 2^16, stays as above.
+
+* DROPPED and EMPTY stop at 0xFFFF instead of wrapping: an event that finds the
+  counter at 0xFFFF leaves it there. They are cleared, as before, by a core
+  reset and by every load of the active set, and then count again from 0.
+* ID reads 0x52564402, so that software can tell the metal revision from the
+  base, which reads 0x52564401.
+
+Firmware that reads the counters only when it services the stream, possibly
+many frames apart, then reads a saturated counter as "at least 65,535" rather
+than as a small wrapped count.
+
 Commit transfer
 ---------------
 

@@ -248,12 +248,13 @@ class Netlist:
         return self.cells.get(base_cell(self.instances[instance][0]))
 
 
-def simulate(netlist, width, seed, constants):
+def simulate(netlist, width, seed, constants, leaf=None):
     mask = (1 << width) - 1
     values = {"1'b0": 0, "1'b1": mask}
 
-    def leaf(key):
-        return random.Random(f'{seed}:{key}').getrandbits(width)
+    if leaf is None:
+        def leaf(key):
+            return random.Random(f'{seed}:{key}').getrandbits(width)
 
     # sources: ports, macro outputs and register outputs
     for port, direction in netlist.ports.items():
