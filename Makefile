@@ -101,6 +101,7 @@ include tools/equivalence.mk
 include flow/layout.mk
 include flow/scan.mk
 include flow/finish.mk
+include flow/mask_diff.mk
 include flow/spares_check.mk
 include checks.mk
 include flow/handoff.mk
@@ -109,6 +110,7 @@ include eco/metal1.mk
 include flow/level.mk
 include grade/g1150.mk
 include base/spares.mk
+include eco/metal1_layout.mk
 include tests/formal/formal.mk
 
 FORCE:

@@ -18,3 +18,9 @@ $(eval $(call level_rules,spares,SPARES))
 # spare clusters between the scan stitch and detailed placement
 $(eval $(call layout_stage,3_3_spares,flow/spares.tcl,flow/spares.tcl,$(LAYOUT_DIR)/3_2_scan_stitch.odb))
 $(LAYOUT_DIR)/spare_map.tsv: $(LAYOUT_DIR)/3_3_spares.odb ;
+
+# the placed units with the spare clusters, for the documents
+.PHONY: spares-picture-units
+
+spares-picture-units:
+	@$(SPARES_SUB) picture-units

@@ -653,11 +653,14 @@ def check_ties(report, layout, masters, clusters, spares, used):
         if not match:
             continue
         tie_role = {"lo": "tielo", "hi": "tiehi"}[match.group(2)]
+        # a tie that a metal change took as a constant may have loads beyond its cluster
+        tie_used = "spare_c%s_%s" % (match.group(1), tie_role) in used
         drivers = 0
         for instance, pin in connections:
             spare = SPARE_NAME.match(instance)
             if not spare or int(spare.group(1)) != int(match.group(1)):
-                foreign.append("%s/%s on %s" % (instance, pin, net))
+                if not tie_used:
+                    foreign.append("%s/%s on %s" % (instance, pin, net))
             elif spare.group(2) in ("tielo", "tiehi"):
                 drivers += 1
                 if spare.group(2) != tie_role:

@@ -17,6 +17,7 @@ UNIT_COLORS = {
     "registers": 0xFF9DA7,
     "dispatch": 0x9C755F,
     "other": 0xBAB0AC,
+    "spare cells": 0x000000,
 }
 INK = 0x202020
 FONT = 2
@@ -83,6 +84,8 @@ def placement(statement):
 
 
 def unit_of(name):
+    if re.match(r"spare_c\d+_", name):
+        return "spare cells"
     match = re.match(r"(u_lane|g_lane_gate)\[(\d+)\]\.", name)
     if match:
         return f"lane {match.group(2)}"
@@ -171,7 +174,8 @@ def main():
         return 1
 
     lanes = sorted(unit for unit in boxes if unit.startswith("lane"))
-    units = lanes + [unit for unit in ("demosaic", "reorder", "registers", "dispatch", "other") if unit in boxes]
+    units = lanes + [unit for unit in ("demosaic", "reorder", "registers", "dispatch", "other", "spare cells")
+                     if unit in boxes]
     colors = dict(zip(lanes, LANE_COLORS))
     colors.update(UNIT_COLORS)
     names = {"registers": "register ring"}

@@ -2,7 +2,7 @@ NEGATIVE_DIR = build/negative
 NEGATIVE_FROM ?= $(LAYOUT_DIR)
 NEGATIVE_EXPECT = tests/negative/expect_fail.sh
 NEGATIVE_CASES = seven-layer-removed seven-layer-changed layers straps vt floorplan keepout clock feed-points \
-  spares grade-sdc slack scan-shift reset-x equivalence formal
+  spares mask-diff grade-sdc slack scan-shift reset-x equivalence formal
 
 # The checks run on the technology and synthesis as they are, and their stamps are kept
 # apart, so that a bad input never starts a rebuild or changes the stamps of the real runs.
@@ -49,6 +49,18 @@ negative-layers:
 	@$(NEGATIVE_EXPECT) layers $(NEGATIVE_DIR)/layers.log \
 	  -e '^V9 \(layer [0-9]+\): [1-9][0-9]* shapes' -e '^Pad .*: [1-9][0-9]* shapes' -e '^FAIL ' \
 	  -- $(NEGATIVE_MAKE) check-layers LAYOUT_DIR=$(NEGATIVE_DIR)/layers -o $(NEGATIVE_DIR)/layers/6_final.gds
+
+# the good GDS against a copy with one added M5 square, which no metal-only change may touch
+negative-mask-diff:
+	$(call negative_need,$(NEGATIVE_FROM)/6_final.gds)
+	@mkdir -p $(NEGATIVE_DIR)/mask_diff/reports
+	$(call negative_run,$(KLAYOUT) -b -rd good=$(NEGATIVE_FROM)/6_final.gds -rd bad=$(NEGATIVE_DIR)/mask_diff/6_final.gds \
+	  -rd kit_lyt=$(FINISH_KIT_LYT) -r tests/negative/bad_masks.py,$(NEGATIVE_DIR)/mask_diff/bad.log)
+	@$(NEGATIVE_EXPECT) mask-diff $(NEGATIVE_DIR)/mask_diff.log \
+	  -e '^M5 +drawing +50/0 +[0-9]+ +[0-9]+ +0 +0 +0 +1  changed, not allowed$$' -e '^changed masks: M5$$' \
+	  -e '^FAIL  changed outside M1, M2, M3, M4, V1, V2, V3: M5$$' \
+	  -- $(NEGATIVE_MAKE) mask-diff MASK_BASE_GDS=$(NEGATIVE_FROM)/6_final.gds MASK_NEW_GDS=$(NEGATIVE_DIR)/mask_diff/6_final.gds \
+	  MASK_REPORT=$(NEGATIVE_DIR)/mask_diff/reports/mask_diff.txt -o $(NEGATIVE_FROM)/6_final.gds -o $(NEGATIVE_DIR)/mask_diff/6_final.gds
 
 # final database
 # The copied straps sit half the M6 strap pitch (5.376 um) beside the grid's own.
