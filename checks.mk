@@ -11,7 +11,8 @@ FINAL_FIGURES = $(LAYOUT_DIR)/reports/6_final.figures
 ci: tech
 	$(MAKE) -j4 ci-all
 
-ci-all: ci-function ci-early ci-routed ci-eco1-function ci-eco1-routed ci-g1150-early ci-g1150-routed formal-mutants
+ci-all: ci-function ci-early ci-routed ci-eco1-function ci-eco1-routed ci-g1150-early ci-g1150-routed ci-spares-early \
+  ci-spares-routed ci-metal1 formal-mutants
 
 model-check:
 	python3 model/test_model.py
@@ -80,10 +81,10 @@ own-checks: final gds
 # must rebuild the DEF of its recorded run, whose hash is committed.
 SIGNOFF_PARALLEL ?= 1
 
-.PHONY: release-databases signoff-1.2 signoff-1.3
+.PHONY: release-databases signoff-1.2 signoff-1.3 signoff-1.3.1
 
 signoff: tech release-databases
-	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1
 
 release-databases: tech
 	$(MAKE) final gds scan-netlist SCAN_STAGE=6_final
@@ -110,6 +111,12 @@ signoff-1.2: release-databases
 signoff-1.3: release-databases
 	$(MAKE) spares-own-checks
 	$(MAKE) spares-signoff-run
+
+# the metal change starts from the held 1.3 DEF; its EMPTY saturation test runs on the RTL alone
+signoff-1.3.1: release-databases
+	$(MAKE) metal1-own-checks
+	$(CHECK) metal1-empty-saturation $(MAKE) metal1-empty-saturation
+	$(MAKE) metal1-signoff-run
 
 # SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv, or --release, which compares
 # with it; the command refuses the two together

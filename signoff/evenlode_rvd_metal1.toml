@@ -22,19 +22,20 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
 
 # The change's own bounds: a few cut pins and new branches, and no loss against release 1.3
-# (run R13) beyond 5 ps of setup at SS or hold at FF, nor any more drop.
+# (run R13: setup +17.974 ps at SS, hold +7.691 ps at FF, drop 2.6661%) beyond 5 ps of setup at SS
+# or hold at FF, nor any more drop.
 [[goal]]
 figure = "nets_rerouted"
 max = 100
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.0
+min = 0.012974
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min = 0.0
+min = 0.002691
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 100.0
+max = 2.6662
