@@ -23,4 +23,7 @@ $(LAYOUT_DIR)/spare_map.tsv: $(LAYOUT_DIR)/3_3_spares.odb ;
 .PHONY: spares-picture-units
 
 spares-picture-units:
-	@$(SPARES_SUB) picture-units
+	@$(SPARES_SUB) picture-units PICTURE_DIR=$(SPARES_DIR)/pictures
+	@mkdir -p doc
+	@cp $(SPARES_DIR)/pictures/units.png doc/units_spares.png
+	@echo "wrote doc/units_spares.png"

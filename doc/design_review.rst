@@ -354,6 +354,99 @@ are not the second reading's S1 to S4. S1 and S2 were serious, the rest minor.
        the scan ports 347.6 ps in the functional mode and the configuration 40% of 0.869 ns, and
        R11's ``sdc`` check passed (21 of 21 items).
 
+Releases 1.3 and 1.3.1
+----------------------
+
+The plan's section on spare cells and the metal-only change was reviewed, with the requirements, by
+a reviewer who had no part in it, for faults in operation, at limits and mode changes, and against
+the budgets. Rows M1 to M5 were serious, M6 to M8 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 22 22 27
+
+   * - Row
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - M1
+     - An empty tile still leaves as an output tile of 240 to 256 beats, so a saturation test of
+       EMPTY takes at least 15.7 million cycles, too long for sign-off's gate simulation.
+     - DROPPED saturates in a test of 65,537 one-beat dropped packets that runs on RTL and the
+       netlists; the EMPTY test runs on RTL only, outside the bench's list, from ``make signoff``.
+     - ``dropped_saturation`` at the end of run ``errors`` (in the list, so in every gate
+       simulation); ``make metal1-empty-saturation``; equivalence of the ECO'd netlist
+     - The DROPPED test reads 0xFFFE, 0xFFFF and 0xFFFF after 65,534, 65,535 and 65,537 packets,
+       and counts again after a commit and after a core reset; it passes on the patched RTL
+       (``make metal1-bench``, R15) and fails on the 1.3 RTL. The EMPTY test (65,663 empty tiles,
+       about 57 million cycles, 10 to 12 minutes) passes on the patched RTL and fails on the 1.3
+       RTL. An empty tile leaves only every 870 cycles or so, so the test is about 3.6 times the
+       plan's lower bound. The ECO'd routed netlist is proved equal to the patched RTL
+       (``make metal1-equivalence``, R15). The gate-level run of ``errors`` grows from about one
+       minute to about three.
+   * - M2
+     - The 12 um channels between macro pairs are 84 um tall and hold the pairs' write registers; a
+       regular grid misses some, leaving a flop about 75 um from a cluster.
+     - A column of clusters in each gap of the macro row and the strip east of it, beside the grid;
+       reach measured in a straight line to a cluster's centre.
+     - ``make check-spares`` on the 1.3 final DEF; ``make negative-spares``
+     - Passed. Every one of 27,471 flops of the function is within 15 um of a centre, at most
+       13.24 um; the largest gap between neighbouring clusters is 18.7 um (R13's database). With
+       cluster ``spare_c064`` removed the check failed twice: 179 clusters against 180 mapped, and
+       67 flops beyond 15 um, the worst at 18.51 um.
+   * - M3
+     - The locked bench package and reference model fix ID at 0x52564401 and let the counters
+       wrap, and every run reads ID, so the old runs fail on 1.3.1.
+     - The 1.3.1 test patch sets the new ID and the saturating counters in the copied package and
+       the bench's predictions, and the old runs run from that copy; the locked bench stays for
+       1.0 to 1.3.
+     - The twelve runs of the patched bench on the patched RTL and the ECO'd netlist; the locked
+       bench on 1.3
+     - The twelve runs pass on the patched RTL (R15); the locked bench passed on 1.3 in R13
+       (bench and gate simulation). On the 1.3 RTL the patched bench fails in eight runs on ID.
+       The gate-level runs of the patched bench on the ECO'd netlist are part of 1.3.1's whole
+       sign-off run.
+   * - M4
+     - Routing a changed net whole would move its M5 and M6 shapes and break the held layers.
+     - Every net keeps its wiring; a net is cut next to the pin on M4 or below and only the new
+       branches are routed, up to M4; the stage stops before routing if a cut would fall higher.
+     - The ``[frozen]`` check of 1.3.1 with M5, M6, M7, V4, V5 and V6 held; ``make mask-diff``;
+       ``make negative-mask-diff``
+     - Passed. The stop fired once on the first patch, whose cut branch climbed to M5; the cut now
+       leaves such a branch's upper part on its own net. The frozen check passed (12 of 12 items
+       in a sign-off run with ``--only``, R15), and the masks that differ are M2, M3, M4, V1, V2
+       and V3. With one M5 shape added to a GDS, the mask list failed naming M5.
+   * - M5
+     - A later flow change would rebuild a different 1.3 DEF, and a 1.3.1 frozen table that starts
+       from the rebuild would still pass.
+     - The signed-off 1.3 DEF's hash joins the release hashes; ``make signoff`` fails on a
+       mismatch, and 1.3.1 starts only from that DEF.
+     - The release-hash check in ``make signoff`` and in ``make metal1-layout``
+     - Passed. The hash of R13's DEF is in ``runs/release_defs.sha256``; ``make metal1-layout``
+       checks the base against it before every ECO, also in CI, and the release run of 1.3 (R14)
+       rebuilds the four release DEFs from a clean checkout and holds them to their hashes.
+   * - M6
+     - With M5 to M7 held, an x1 or x2 spare drives a few tens of microns, not hundreds.
+     - The plan says so, and the reach figure carries it.
+     - The patch's distances
+     - Each used spare reads and drives within 14.3 um, except one input of ``spare_c131_nand1``
+       at 24.2 um, on a ``ring_clk`` path with more than 4 ns of slack.
+   * - M7
+     - Firmware that differences successive reads counts exactly with wrapping counters; the
+       request is for reads that may be many frames apart.
+     - The plan and the specification say so.
+     - The interface specification, section Release 1.3.1
+     - Done.
+   * - M8
+     - The floorplan check measures utilization before the spares, and the scan checks allowed
+       only the four synchronizer flops off the chains.
+     - Utilization with the spares is reported beside the start figure; spare flops are a class of
+       their own.
+     - ``make check-floorplan`` and ``make check-spares`` on 1.3
+     - Passed. Start 58.46% (57% to 59%), 58.90% with the spares; 27,467 flops on the chains, 4
+       synchronizer stages and 360 spare flops off them.
+
 Sources
 -------
 

@@ -6,8 +6,9 @@ M1 to M7. The chip must route nothing of its own over the block on M1 to M7, and
 shape on M8, M9, V7, V8, V9 or Pad.
 
 Every figure in these notes names the run that made it. Release 1.1 (commit b5169d1, runs R07
-and R08) and release 1.2 (the 1.15 GHz grade, runs R09 to R12) are described in their own sections
-below; the rest of these notes holds for every release unless it says otherwise. Release 1.0 is commit 9d72ba3, whose
+and R08), release 1.2 (the 1.15 GHz grade, runs R09 to R12), release 1.3 (the tape-out base with
+spare cells, runs R13 and R14) and release 1.3.1 (its metal change, R15 on) are described in their
+own sections below; the rest of these notes holds for every release unless it says otherwise. Release 1.0 is commit 9d72ba3, whose
 sign-off under the release bars (run R06, from a clean checkout) passed. R06 built the same layout as
 R05 and gave the same figures. R05 is the layout of commit 151a724, built from a clean checkout, and
 its whole sign-off run. Every check of that run passed except the record
@@ -121,6 +122,88 @@ What changes for the chip:
   (see Power below for 1.0's figures).
 * ``make handoff`` writes the grade's views, under the same file names, in
   ``build/1150/layout/handoff``.
+
+Release 1.3
+-----------
+
+Release 1.3 is the tape-out base of the 1.05 GHz part: the function of release 1.1 built anew from
+synthesis to GDS at 0.952 ns with spare cells (level ``evenlode_rvd_spares``, sign-off
+configuration ``signoff/evenlode_rvd_spares.toml``, built by ``make spares-gds``). It takes the
+place of release 1.1 on the chip, and its DEF is held by its hash (``runs/release_defs.sha256``),
+since the base-layer masks are made from it and later metal changes start from it.
+
+What stays: ports, pin shapes and order, outline and keep-out (compared with the 1.1 routed DEF in
+its ``[frozen]`` table), the M7 feed points (1.1's power sources, held by ``make
+check-feed-points``), the port budgets of 1.0 and 1.1, the ring clock and the shift mode, the
+constraints and the testbench.
+
+What changes for the chip:
+
+* The tree is built anew, so the mean clock arrival at the port registers moves (R13 sign-off):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - ``clk`` mean arrival, 1.3 (ps)
+       - ``ring_clk`` mean arrival, 1.3 (ps)
+       - ``clk``, release 1.1 (R07, ps)
+     * - SS
+       - 338.9
+       - 224.9
+       - 358.3
+     * - TT
+       - 261.2
+       - 173.5
+       - 275.4
+     * - FF
+       - 217.0
+       - 144.8
+       - 228.8
+
+  The 294 ``clk`` port registers lie within 12.5 ps of the mean at SS; the clock skew is 31.4 ps
+  and the largest clock slew 31.6 ps at TT.
+* Power on the workload is 143.3 mW at TT (R13; 1.1: 141.8 mW), 2.50 mW of it leakage. The static
+  drop is 2.61% on ``VDD`` and 2.67% on ``VSS`` (18.7 mV), worst over the lane 0 and lane 1
+  coefficient files.
+* The scan chains are new: all 27,467 flops of the function are on the 16 chains, including the
+  five that 1.1 left off (chains 0 to 14 hold 1,752 or 1,753 flops, chain 15 on ``ring_clk``
+  1,180; order in ``build/spares/layout/scan_chains.tsv``). Off the chains stand two classes: the
+  four stages of the two reset synchronizers, as before, and the 360 spare flops, which hold no
+  function, have D and clock tied low and no scan twin. A test program sees neither.
+* The block carries 180 spare clusters of 14 cells (2,520 cells, 301.8 um2): two inverters, two
+  NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a buffer, two flops and a tie of each value, every
+  input tied and every output open. Every flop of the function lies within 15 um of a cluster
+  centre (at most 13.24 um). ``make handoff`` writes their map, ``evenlode_rvd_spares.tsv``, with
+  each cluster's kind, centre and cells, for example::
+
+     cluster     kind  x_um     y_um     cells
+     spare_c000  grid  11.203   11.379   spare_c000_aoi22:AOI22x1_ASAP7_75t_R,spare_c000_buf:BUFx2_ASAP7_75t_R,...
+     spare_c001  grid  29.309   11.244   spare_c001_aoi22:AOI22x1_ASAP7_75t_R,spare_c001_buf:BUFx2_ASAP7_75t_R,...
+
+* ``make handoff`` writes the views in ``build/spares/layout/handoff``.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is a change made on the metal layers of release 1.3 (level ``evenlode_rvd_metal1``,
+sign-off configuration ``signoff/evenlode_rvd_metal1.toml``, built by ``make metal1-gds``):
+DROPPED and EMPTY stop at 0xFFFF and ID reads 0x52564402 (Evenlode-RVD interface specification,
+section Release 1.3.1). Firmware can tell the metal revision from the base by ID.
+
+* Masks: only M2, M3, M4, V1, V2 and V3 differ from release 1.3 (``make mask-diff``, R15); the
+  base layers and M5 to M7 with V4 to V6 are unchanged, and the sign-off ``[frozen]`` table holds
+  the cells, their places, fill, ports, pins, outline and tree to the 1.3 DEF.
+* Five spares and one spare tie took the new logic (``spare_c071_nand1``, ``spare_c072_aoi22``,
+  ``spare_c072_inv0``, ``spare_c131_inv1``, ``spare_c131_nand1``; ``spare_c116_tielo``); 176
+  clusters are untouched and the map of release 1.3 stands, less those cells.
+* Ports, budgets, scan chains and their order, and the clock tree are those of release 1.3, so
+  test patterns of 1.3 still shift; the changed logic is in the capture cones of the DROPPED and
+  EMPTY clock gates and of ring-node data bits 0 and 1.
+* The paths through the changed logic keep +13.9 ps (EMPTY's clock-gate enable) and +71.1 ps
+  (DROPPED's) of setup at SS with the router's extraction (R15); sign-off figures of 1.3.1 are in
+  its run record.
+* ``make handoff`` writes the views in ``build/metal1/layout/handoff``.
 
 Views
 -----
@@ -832,6 +915,10 @@ These parts of the block are not on any chain:
   take their read data are on the chains, but the arrays themselves are not tested by scan, and the
   block has no memory test logic.
 - The latches inside the integrated clock gates, which ``scan_en`` overrides.
+- In releases 1.3 and 1.3.1, the 360 spare flops (``spare_c*_dff0``, ``spare_c*_dff1``), a class
+  of their own: they hold no function, their D and clock are tied low and they have no scan twin.
+  The spare check (``make check-spares``) traces the 16 chains in the final DEF and fails if a spare
+  flop is on one or a flop of the function is off them, other than the synchronizer stages.
 
 The five handshake synchronizers of the register ring are on the chains as adjacent pairs, and no
 chain ends at a synchronizer's first stage. Only shift has been simulated. No capture patterns have

@@ -566,3 +566,72 @@ workload, R11 and R07), from 2.59% and 2.62% to 2.80% on ``VDD`` and 2.85% on ``
 the 3% limit, with the worst nodes still over the lane 0 and lane 1 coefficient files. M5 straps
 and more V4 to V6 cuts over the coefficient files were therefore not needed, and the M6 and M7
 strap shares stay 23.4% and 3.0%.
+
+Spare cells and a metal-only change (releases 1.3 and 1.3.1)
+-------------------------------------------------------------
+
+Release 1.3 is the tape-out base of the 1.05 GHz part: the function of release 1.1 built anew from
+synthesis to GDS at 0.952 ns, with spare cells, as the level ``evenlode_rvd_spares`` in
+``build/spares``. It takes the place of release 1.1 on the chip (outline, pins, pin order, keep-out
+and feed points are 1.1's) and is built by the rules that build the speed grade
+(``flow/level.mk``), with the flow settings of 1.0 and the core and pins of 1.1. Release 1.3.1
+makes the first change on its metal layers.
+
+Spare grid
+~~~~~~~~~~
+
+The stage ``3_3_spares`` (``flow/spares.tcl``) runs after the first global placement and the scan
+stitch, and before detailed placement, repair and the tree, so that all of them work around the
+spares. A cluster has two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an
+``OAI22x1``, an ``XOR2x1``, a ``BUFx2``, two ``DFFHQNx1`` and its own ``TIELOx1`` and ``TIEHIx1``,
+all RVT, 14 cells and 1.68 um2 in two rows about 3.3 um wide. Every input is tied: the NAND2 and
+OAI22 inputs high, the others low, the flops' D and clock low. Outputs are open. The gates and ties
+and their two tie nets are dont-touch, so no repair resizes, buffers or removes them. The flops
+are left free; no stage removes an unloaded flop, and all 360 are in the final DEF (R13).
+
+Clusters stand:
+
+* on a grid of 18 um over the rows, a half pitch inside the core, wherever both rows of the
+  cluster are free of macros, their 1 um halo and blockages (144);
+* in a column at 18 um down each gap of the macro row (the four 12 um channels inside the pairs,
+  the three gaps between pairs and the strip east of the row), where no grid cluster is within
+  5 um (15);
+* beside any flop of the function that the two left more than 13 um from a cluster centre after
+  global placement, so that detailed placement keeps every flop within the 15 um reach (21, all
+  beside a lane SRAM, the west edge of the macro row or the keep-out).
+
+An 18 um pitch leaves at most 12.7 um from any point of the open area to a centre; a 20 um pitch
+leaves 14.1 um, which a flop's legalization can push past 15 um, and 84 clusters had to be added
+beside flops at that pitch. The 180 clusters hold 2,520 cells and 301.8 um2, 2.1% of the placed
+cells and 1.45% of the cell area (R13). The start utilization on the 1.1 core is 58.46%, within
+the floorplan check's 57% to 59%, and 58.90% with the spares; the spares sit on no timing path.
+The own check ``make check-spares`` measures the grid on the final DEF: clusters against the map
+the stage writes, the cells of each, the largest gap between neighbouring centres (18.7 um), the
+reach of every flop of the function (at most 13.24 um), tied inputs, open outputs, places, and the
+scan classes: 27,467 flops on the 16 chains, the four reset-synchronizer stages and the 360 spare
+flops off them, as classes of their own.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The base DEF is held by its hash in ``runs/release_defs.sha256``, and ``make metal1-layout``
+refuses a base that differs. The change itself is ``eco/metal1_rtl.patch`` on the 1.1 patched copy
+(DROPPED and EMPTY saturate, ID reads 0x52564402), and it reaches the layout in two steps:
+
+* ``scripts/metal_eco_patch.py`` compares a synthesis of the patched copy with the routed netlist
+  of the base point by point (registers, clock-gate enables, outputs) with miters, and for each
+  changed point searches, a few levels back in its cone, for a pin to cut and a source for it: an
+  existing net, a tie, or one or two spare gates. Every cut is proved before it is taken, and the
+  whole patched netlist is proved against the new synthesis. Gates go to free spares of the right
+  kind in the nearest clusters. It writes the rewiring as a script and a list.
+* ``flow/eco_metal.tcl`` with ``scripts/metal_route.py`` applies it to the routed database, so that
+  no cell is added, removed, moved or resized. Each net keeps its wiring, except the wiring next to
+  a pin the patch takes from it, on M4 and below, up to the first junction; where that branch rises
+  above M4 before it joins the net, its upper part stays on the net, so that no shape above M4
+  changes, and the stage stops before routing if a cut would fall above M4. Only the new branches
+  are routed, on M2 to M4, in a scratch database in which every other wire near them is a blockage;
+  their wiring is then added to the DEF, which becomes the stage's database, extracted and timed.
+
+``make mask-diff`` compares the GDS of 1.3 and 1.3.1 layer by layer and fails on a change outside
+M1 to M4 and V1 to V3. The first change cut four pins and used five spares and one tie, routed 13
+nets and changed the masks of M2, M3, M4, V1, V2 and V3 (R15).

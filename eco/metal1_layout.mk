@@ -150,3 +150,16 @@ ci-metal1: ci-spares-routed
 	$(CHECK) metal1-check-spares $(METAL1_SUB) check-spares SPARES_USED=$(METAL1_USED)
 	$(CHECK) metal1-equivalence $(MAKE) --no-print-directory metal1-equivalence
 	$(CHECK) metal1-dropped $(MAKE) --no-print-directory metal1-bench METAL1_BENCH_ONLY=errors
+
+# slack at SS and FF of the paths through the cut pins, on the base and on the change, each with
+# its own extraction
+METAL1_CUT_PINS = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print(" ".join(cut["instance"] + "/" + cut["pin"] for cut in d["cuts"]))' $(METAL1_DIR)/patch/metal1_patch.json 2>/dev/null)
+
+.PHONY: metal1-changed-paths
+
+metal1-changed-paths: metal1-layout
+	@SLACK_THROUGH='$(METAL1_CUT_PINS)' $(SPARES_SUB) slack-groups \
+	  SLACK_REPORT=$(METAL1_LAYOUT)/reports/changed_paths_base.txt
+	@SLACK_THROUGH='$(METAL1_CUT_PINS)' $(METAL1_SUB) slack-groups \
+	  SLACK_REPORT=$(METAL1_LAYOUT)/reports/changed_paths.txt

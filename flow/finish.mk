@@ -119,15 +119,17 @@ $(LAYOUT_DIR)/check_feed_points.ok: $(LAYOUT_DIR)/check_feed_points.inputs
 
 # worst slack by group of the speed grade's budget, with the stage's own parasitics
 .PHONY: slack-groups
-slack-groups: $(LAYOUT_DIR)/reports/slack_groups.txt
+# SLACK_THROUGH, in the environment, names pins whose paths replace the budget's groups
+SLACK_REPORT ?= $(LAYOUT_DIR)/reports/slack_groups.txt
+slack-groups: $(SLACK_REPORT)
 
-$(LAYOUT_DIR)/reports/slack_groups.txt: scripts/report_slack_groups.tcl $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
+$(SLACK_REPORT): scripts/report_slack_groups.tcl $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef FORCE
 	@$(if $(PNR),,$(error PNR is not set: tools/tools.mk names the place-and-route command))
 	@mkdir -p $(@D)
 	@$(FINISH_ENV) CHECK_DB=$(abspath $(LAYOUT_DIR)/6_final.odb) CHECK_SPEF=$(abspath $(LAYOUT_DIR)/6_final.spef) \
-	  $(PNR) scripts/report_slack_groups.tcl > $(LAYOUT_DIR)/reports/slack_groups.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/reports/slack_groups.log; exit 1; }
-	@grep '^group' $(LAYOUT_DIR)/reports/slack_groups.log > $@
+	  $(PNR) scripts/report_slack_groups.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+	@grep '^group' $(basename $@).log > $@
 	@cat $@
 
 # clock trees in each mode, at each corner

@@ -124,3 +124,21 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,465
+   * - R13 release 1.3, record
+     - 12253d0
+     - GDS, whole sign-off, PASS
+     - +18.0 (sign-off, SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0
+     - 20,811
+   * - R15 release 1.3.1, metal change
+     - 1972677
+     - GDS, own checks, sign-off with --only (frozen, structure, placement, equiv), PASS
+     - +9 (router, SS); +13.9 through the change
+     - 0
+     - +8 (router, FF)
+     - 0
+     - 0 on the new branches
+     - 20,811

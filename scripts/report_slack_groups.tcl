@@ -22,6 +22,14 @@ set groups {
   all            {}
 }
 
+# or the paths through given pins, such as the cut pins of a metal change
+if {[info exists ::env(SLACK_THROUGH)] && [string trim $::env(SLACK_THROUGH)] ne ""} {
+  set groups {}
+  foreach pin $::env(SLACK_THROUGH) {
+    lappend groups "through:$pin" [list -through [list get_pins [string map {[ \\[ ] \\]} $pin]]]
+  }
+}
+
 foreach corner {slow fast} {
   foreach {check side} {setup max hold min} {
     foreach {group selection} $groups {
@@ -30,6 +38,11 @@ foreach corner {slow fast} {
         lappend options $option [eval $query]
       }
       set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack {*}$options]
+      if {![llength $paths] && [string match through:* $group]} {
+        # a pin that a change ties to a constant starts no timed path
+        puts [format "group %-15s %-5s %-4s no timed path" $group $check $corner]
+        continue
+      }
       if {![llength $paths]} {
         error "no $check path in the group $group"
       }

@@ -1,0 +1,230 @@
+R13 to R16 Releases 1.3 and 1.3.1, the tape-out base with spare cells and its first metal change
+===============================================================================================
+
+Release 1.3 is the function of release 1.1 built anew at the 0.952 ns period with spare cells, as
+the level ``evenlode_rvd_spares`` (``signoff/evenlode_rvd_spares.toml``). Release 1.3.1 is a change
+on the metal layers of that database, as the level ``evenlode_rvd_metal1``
+(``signoff/evenlode_rvd_metal1.toml``).
+
+Build of release 1.3
+--------------------
+
+The first build placed the clusters on a 20 um grid and added a cluster beside every flop that the
+grid and the channel columns left more than 13 um from a centre. That added 84 clusters, 218 in
+all: a 20 um square leaves 14.1 um at its middle, beyond the 13 um aim, so the reach step filled
+the middle of almost every square. A flop that global placement had left over an SRAM also
+stopped the step until such flops were taken at the macro's nearest edge. At an 18 um pitch the
+middle of a square is 12.7 um from the nearest centre, and the same step added 21 clusters, each
+beside an SRAM or the keep-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Grid
+     - Channel columns
+     - Beside a flop
+     - Clusters
+     - Spare cells
+     - Spare area (um2)
+   * - 20 um pitch (not kept)
+     - 102
+     - 32
+     - 84
+     - 218
+     - 3,052
+     - 365.5
+   * - 18 um pitch (R13)
+     - 144
+     - 15
+     - 21
+     - 180
+     - 2,520
+     - 301.8
+
+With the denser grid fewer channel points are added, since a grid point already stands in four of
+the eight gaps of the macro row. The plan's estimate was about 160 clusters of 14 cells at a 20 um
+pitch.
+
+The layout stages took 331 s from the floorplan to the GDS (global placement 31 s, spares 4 s,
+tree 77 s, routing 113 s). Global route before detailed placement reported 235 overflowing tracks
+against 131 for release 1.0 at the same stage; detailed routing ended with no overflow and no
+violation. The flow's own final timing (router extraction) was +9 ps of setup at SS and +8 ps of
+hold at FF.
+
+Before the record run, a sign-off run with ``--only structure,frozen,placement,crossings`` on the
+first 18 um build passed each of them (``build/signoff/signoff-spares-sub``), so the open spare
+outputs and tied inputs raise nothing in the structure check. Every own check of the level passed
+(``make spares-own-checks``): floorplan (start 58.46%, 58.90% with the spares), removed layers,
+strap shares, keep-out, clocks, feed points (79 of 79), the spare grid, scan shift through the 16
+chains, the four-state reset of the routed netlist at ring-pin skews -40, -10, 0 and +10 ns, and
+equivalence with the 1.1 patched RTL.
+
+R13 Release 1.3, record
+-----------------------
+
+``make spares-signoff-run SIGNOFF_FLAGS=--record`` on the database of commit 12253d0, 102 minutes
+with six jobs: SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record.
+The worst setup path at SS is in the IDCT row (``u_lane[3].u_idct.phase[2]`` to
+``u_lane[3].u_idct.u_row.products[1][26]``), the worst hold path at FF a scan link in the lane 1
+VLD buffer. The drop peaks over the lane 1 coefficient file (``VSS``) and the lane 0 coefficient
+file (``VDD``), as in 1.1. Its DEF hash joins ``runs/release_defs.sha256``.
+
+Release 1.3 against release 1.1 (R07), sign-off figures unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (R07)
+     - 1.3 (R13)
+   * - Setup slack at SS, TT, FF (ps)
+     - +17.6, +151.6, +220.3
+     - +18.0, +162.0, +226.6
+   * - Hold slack at SS, TT, FF (ps)
+     - +25.9, +13.7, +7.4
+     - +24.3, +13.9, +7.7
+   * - Shift-mode setup at SS (ns)
+     - +3.94
+     - +3.98
+   * - Placed cells, synthesized cells
+     - 118,004, 102,953
+     - 121,838, 102,953
+   * - Cell area (um2)
+     - 20,470.5
+     - 20,811.3
+   * - Start utilization, with spares (own check)
+     - 58.46% (1.0's start), none
+     - 58.46%, 58.90%
+   * - Spare clusters, cells, area (own check)
+     - none
+     - 180, 2,520, 301.8 um2
+   * - Hold buffers in the final DEF
+     - 6,806
+     - 7,176
+   * - SLVT share of cells (own check)
+     - 5.5%
+     - 7.5%
+   * - Mean ``clk`` arrival at the port registers, SS, TT, FF (ps)
+     - 358.3, 275.4, 228.8
+     - 338.9, 261.2, 217.0
+   * - Port register skew at SS; clock skew (ps)
+     - 15.7; 36.9
+     - 12.5; 31.4
+   * - Power on the workload at TT; leakage (mW)
+     - 141.8; 2.47
+     - 143.3; 2.50
+   * - Static drop, ``VDD`` and ``VSS``
+     - 2.59%, 2.62%
+     - 2.61%, 2.67% (18.7 mV)
+   * - M6 and M7 strap shares (own check)
+     - 23.4%, 3.0%
+     - 23.4%, 3.0%
+   * - Wire length (um)
+     - 1,018,176
+     - 1,034,183
+   * - Sign-off time
+     - about 100 minutes
+     - 102 minutes
+
+The 1.3 flops are faster at the ports: the tree is built anew on the same settings, and its mean
+arrival at the ``clk`` port registers is 19 ps earlier at SS. The spares and 370 more hold buffers
+add 1.7% of cell area; power rises by 1.0% and the worst drop by 0.05 points.
+
+R14 Release 1.3, release
+------------------------
+
+``make signoff-1.3 SIGNOFF_FLAGS=--release`` in a clean clone of commit ba1e514 with an empty
+``HOME``: the release databases of 1.0, 1.1, 1.2 and 1.3 are rebuilt and held to their hashes, the
+level's own checks run, then the whole sign-off under the release bars. (Result below, once it
+ends.)
+
+R15 Release 1.3.1, the metal change
+-----------------------------------
+
+``make metal1-layout`` derives the patch from a synthesis of the patched copy
+(``scripts/metal_eco_patch.py``) and runs the ECO stage on the held 1.3 database. The patch: 34
+register and clock-gate points change (``dropped_count``, ``empty_count`` through their four clock
+gates, ``out_data[0]`` and ``out_data[1]`` of the ring node); four pins are cut; five spares take
+the new logic; five nets are made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut pin
+     - Old net
+     - New source
+     - Fixes
+   * - ``u_dispatch._1254_/A1``
+     - ``_0341_``
+     - ``spare_c071_nand1`` (NAND2)
+     - EMPTY's two clock gates: it stops at all ones
+   * - ``u_dispatch._1247_/B``
+     - ``u_dispatch._0375_``
+     - ``spare_c072_aoi22`` and ``spare_c072_inv0``
+     - DROPPED's two clock gates, from the incrementer's own term
+   * - ``u_regs.u_node._0688_/A``
+     - ``u_regs.u_node._0032_``
+     - the TIELO net of ``spare_c116``
+     - ID bit 0 reads 0
+   * - ``u_regs.u_node.out_data[1]/D``
+     - ``u_regs.u_node._0064_``
+     - ``spare_c131_inv1`` and ``spare_c131_nand1``
+     - ID bit 1 reads 1
+
+The first ECO stage stopped before routing: ``the cut of u_regs.u_node._0032_ at
+u_regs.u_node._0688_ A would remove wiring on M5``. The branch from that pin to the rest of its net
+climbs to M5 before it joins, and the script then removed the whole branch. The cut now removes
+only the wiring next to the pin on M4 and below and leaves the part of the branch from the first
+shape above M4 on its own net, so that no upper shape changes; two cuts leave such a branch
+(``_0032_`` and ``_0064_``). The second attempt routed the new branches with 75 violations in the
+scratch database, 50 end-of-line keep-outs and 25 shorts, all between port pins and their own
+nets' wiring, which the scratch database held as blockages over them; the ports were taken out of
+the scratch database. The third attempt routed 13 nets (five new, eight that gain a branch) with no
+violation and no antenna violation, in 112 s. The masks that differ from 1.3 (``make mask-diff``):
+M2, V1, V2, M3, V3 and M4; nothing else.
+
+Every own check of 1.3.1 passed (``make metal1-own-checks``): removed layers, strap shares,
+keep-out, clocks, feed points, the spare check with the six used spares left out of the tie rules
+(180 clusters, reach 13.24 um), the mask list, scan shift through the 16 chains, the four-state
+reset at the four skews, equivalence of the routed netlist with the patched RTL, and the twelve
+runs of the patched bench on the patched RTL.
+
+The changed paths, each database with its own extraction by the router (``make
+metal1-changed-paths``; slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths through
+     - 1.3 setup SS
+     - 1.3.1 setup SS
+     - 1.3 hold FF
+     - 1.3.1 hold FF
+   * - ``u_dispatch._1254_/A1`` (EMPTY)
+     - +657.4
+     - +13.9
+     - +82.7
+     - +102.6
+   * - ``u_dispatch._1247_/B`` (DROPPED)
+     - +437.9
+     - +71.1
+     - +96.2
+     - +103.0
+   * - ``u_regs.u_node._0688_/A`` (ID bit 0)
+     - +4,559.9 (``ring_clk``)
+     - tied, no timed path
+     - +118.2
+     - tied, no timed path
+   * - ``u_regs.u_node.out_data[1]/D`` (ID bit 1)
+     - +4,250.2 (``ring_clk``)
+     - +4,185.8
+     - +25.6
+     - +45.4
+
+The EMPTY enable is now the counter's all-ones term ANDed in: the path from ``empty_count[1]``
+through the incrementer's chain and the spare NAND2 to the clock gate's enable keeps 13.9 ps at SS.
+A sign-off run with ``--only frozen,routing,structure,placement,equiv`` on this database
+(``build/signoff/metal1-sub``) passed frozen, with base layers, ports, pins, pin order, outline and
+tree held to the 1.3 DEF and no shape changed on M5 to M7 or V4 to V6, and passed structure,
+placement and equivalence.

@@ -5,7 +5,9 @@ DCT-coded Bayer tiles of 64 x 16 photosites from a 64-bit AXI4-Stream, decodes t
 sends a full-resolution RGB preview, four 30-bit pixels per beat, on a 128-bit AXI4-Stream. Its
 registers sit on the chip's register ring, on a clock of their own. The block is one flat level,
 `evenlode_rvd`, in ASAP7 with the metal stack cut to M1 to M7, at 1.05 GHz, and as a 1.15 GHz speed
-grade (level `evenlode_rvd_1150`).
+grade (level `evenlode_rvd_1150`). Release 1.3 is the 1.05 GHz tape-out base with spare cells
+(level `evenlode_rvd_spares`), and release 1.3.1 a first change on its metal layers (level
+`evenlode_rvd_metal1`).
 
 ![Placed units](doc/units.png)
 
@@ -15,9 +17,31 @@ SRAM and coefficient file at the south edge. The hatched square is the 30 x 30 u
 layout is in `doc/layout_routed.png`. Both pictures are made by `make picture-units picture-final`.
 The 20 cells that release 1.1 adds are highlighted in `doc/eco1_cells.png` (`make eco1-picture`).
 The routed 1.15 GHz grade is in `doc/layout_1150.png` (`make g1150-picture`) and its static drop
-map in `doc/ir_1150.png` (`make g1150-picture-ir`).
+map in `doc/ir_1150.png` (`make g1150-picture-ir`). The placed units of release 1.3 with its 180
+spare clusters in black are in `doc/units_spares.png` (`make spares-picture-units`).
 
 ## Status
+
+Release 1.3 is the tape-out base of the 1.05 GHz part: the function of release 1.1 built anew from
+synthesis to GDS at 0.952 ns with 180 clusters of spare cells, as the level `evenlode_rvd_spares`
+(`signoff/evenlode_rvd_spares.toml`, built by `make spares-gds` through the rules that build the
+speed grade, `flow/level.mk`). It takes the place of release 1.1 on the chip: outline, pin shapes,
+pin order, keep-out and feed points are 1.1's; the tree, mean clock arrival, scan chains, power and
+drop are new (`doc/integration.rst`, section Release 1.3). What differs from 1.1: the spare cells
+(2,520 cells, 301.8 um2, every flop of the function within 15 um of a cluster), all flops of the
+function on the 16 chains, and a layout of its own. Its recorded sign-off run (R13, `--record`, on
+the layout of commit 12253d0) ended in SIGNOFF PASS with 29 checks passed; its DEF hash is held in
+`runs/release_defs.sha256`. The 1.3 figures below are R13's. The run under the release bars from a
+clean checkout (R14) is recorded in `runs/r13_r16_release_1_3.rst`.
+
+Release 1.3.1 changes only metal: DROPPED and EMPTY stop at 0xFFFF and ID reads 0x52564402
+(interface specification, section Release 1.3.1). The RTL change is `eco/metal1_rtl.patch`, the
+test change `eco/metal1_tb.patch` on a copy of the bench, and the layout change the stage
+`flow/eco_metal.tcl` on the held 1.3 database, which only rewires: four pins cut, five spares and a
+spare tie taking the new logic, 13 nets routed on M2 to M4, and only the M2, M3, M4, V1, V2 and V3
+masks changed (R15, `make mask-diff`). Every own check of 1.3.1 passes, and a sign-off run limited
+to frozen, structure, placement and equiv passed; its whole sign-off run has not been made yet, so
+1.3.1 is not signed off.
 
 Release 1.2 is commit 752e9ae (tag `v1.2`), a speed grade of release 1.1: the same function, built anew from synthesis
 to GDS for `clk` at 0.869 ns (1.15 GHz) at SS, as its own level `evenlode_rvd_1150`
@@ -44,42 +68,46 @@ are R07's, the recorded run, which R08 matched; R08 alone had the twelve bench r
 
 Release 1.0 is commit 9d72ba3 (tag `v1.0`), signed off under the release bars in run R06. Its RTL
 is unchanged and `make final` still rebuilds its database with the same DEF as R06's, and
-`make eco1-layout` the 1.1 database with R07's; `make signoff` compares both with the hashes in
-`runs/release_defs.sha256`. The 1.1 flow starts from the 1.0 database.
+`make eco1-layout` the 1.1 database with R07's; `make signoff` compares these, the 1.2 DEF (R11)
+and the 1.3 DEF (R13) with the hashes in `runs/release_defs.sha256`. The 1.1 flow starts from the
+1.0 database, and 1.3.1 from the 1.3 database.
 
 ### RTL freeze
 
 The RTL is frozen at commit 3da1c9d. At freeze the synthesized netlist held 102,985 cells (sign-off
 counts 102,967 logic and macro cells), the die was 339.336 x 213.840 um (72,563.6 um2) and the core
 335.016 x 209.520 um (70,192.6 um2). Release 1.1 changes the RTL only through `eco/rtl.patch`,
-which make applies to a copy under `build/eco1/src`.
+which make applies to a copy under `build/eco1/src`, and release 1.3.1 only through
+`eco/metal1_rtl.patch` on a copy of that copy under `build/metal1/src`.
 
 ## Targets and results
 
-| Target | Limit | Release 1.2 (R11) | Release 1.1 (R07) | Release 1.0 (R06) | Source |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns; 0.869 ns for 1.2 | setup slack +21.2 ps at 0.869 ns | +17.6 ps at 0.952 ns | +17.6 ps | sign-off slack |
-| Hold at SS, TT and FF | 0 ps | +20.6, +15.1 and +8.2 ps | +25.9, +13.7 and +7.4 ps | the same as 1.1 | sign-off slack |
-| Scan shift at 100 MHz | 10 ns | setup slack +3.93 ns at SS | +3.94 ns | +4.04 ns | sign-off slack |
-| Stream and preview port budgets | 380 and 475 ps; 40% and 50% of the period for 1.2 | met (347.6 and 434.5 ps) | met | met | sign-off sdc, slack |
-| Static IR drop per rail | at most 3% (1.2: SRAM figures scaled by 1.15 / 1.05) | 2.80% (VDD), 2.85% (VSS) | 2.59%, 2.62% | the same as 1.1 | sign-off ir |
-| Port registers against the mean clock arrival | within 30 ps | 17.2 ps (`clk`, mean 319.5 ps at SS) | 15.7 ps (mean 358.3 ps) | 15.7 ps | sign-off clocks, own check |
-| SLVT share of cells | at most 32% | 11.1% | 5.5% | 5.5% | own check |
-| M6 and M7 strap track share | at most 30% each | 23.4% and 3.0% | 23.4% and 3.0% | the same | own check |
-| Supply feed points on their own straps | all | 79 of 79 on 1.1's points | 79 of 79 | 79 of 79 | own check |
-| Shapes on M8, M9, V7, V8, V9 and Pad | 0 | 0 on each | 0 on each | 0 on each | own check on the GDS |
-| Preview throughput, sustained workload | at least 3.8 pixels per cycle | 3.959 (4.56 Gpixel/s) | 3.959 (4.16 Gpixel/s) | 3.959 | sign-off bench |
-| All 18 SRAMs at full size | 21,471 um2 | 21,471.5 um2 | the same | the same | sign-off goals |
-| Die area and aspect | at most 74,000 um2, 1.52 to 1.68 | 72,563.6 um2, 1.587 (1.1's outline) | the same | the same | sign-off goals, frozen |
-| Keep-out, 30 x 30 um at the south-east corner | empty on every layer | empty | empty | empty | own check |
-| DRC and LVS | no error beyond a stock block's | pass | pass | pass | sign-off drc, lvs |
-| Routing on M1 to M7 | no open, short or violation | pass, 0 router violations | pass | pass | sign-off routing |
-| Testbench | every run passes | twelve runs and the gate-level runs | eleven; twelve in R08 | eleven | sign-off bench, gatesim |
-| Four-state reset, routed netlist | no unknown control output | pass at pin skews -40, -10, 0, +10 ns | pass at the same skews | fails (listed) | own check |
-| Coverage | per the limits | 99.6% of lines, 99.2% of branches | 99.6%, 99.0% | the same as 1.1 | sign-off coverage |
-| Mutants | per the limits | 96.7% of all, 95% of control | 93.3%, 95%; 96.7% and 95% in R08 | 96.7%, 95% | sign-off mutants |
-| Power on the workload | reported | 153.9 mW | 141.8 mW | 141.8 mW | sign-off power |
-| Cells | about 78,000 planned, corrected to about 103,000 | 118,166 placed, 103,748 synthesized | 118,004, 102,953 | 117,990, 102,967 | sign-off size, placement |
+| Target | Limit | Release 1.3.1 (R15, own checks) | Release 1.3 (R13) | Release 1.2 (R11) | Release 1.1 (R07) | Release 1.0 (R06) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns; 0.869 ns for 1.2 | not signed off; paths through the change +13.9 ps or more (router extraction) | +18.0 ps at 0.952 ns | setup slack +21.2 ps at 0.869 ns | +17.6 ps at 0.952 ns | +17.6 ps | sign-off slack |
+| Hold at SS, TT and FF | 0 ps | not signed off; paths through the change +25.6 ps or more at FF | +24.3, +13.9 and +7.7 ps | +20.6, +15.1 and +8.2 ps | +25.9, +13.7 and +7.4 ps | the same as 1.1 | sign-off slack |
+| Scan shift at 100 MHz | 10 ns | not signed off; chains of 1.3, shift simulation passes | +3.98 ns | setup slack +3.93 ns at SS | +3.94 ns | +4.04 ns | sign-off slack |
+| Stream and preview port budgets | 380 and 475 ps; 40% and 50% of the period for 1.2 | not signed off; ports unchanged | met | met (347.6 and 434.5 ps) | met | met | sign-off sdc, slack |
+| Static IR drop per rail | at most 3% (1.2: SRAM figures scaled by 1.15 / 1.05) | not signed off; grid unchanged | 2.61% (VDD), 2.67% (VSS) | 2.80% (VDD), 2.85% (VSS) | 2.59%, 2.62% | the same as 1.1 | sign-off ir |
+| Port registers against the mean clock arrival | within 30 ps | not signed off; tree unchanged | 12.5 ps (`clk`, mean 338.9 ps at SS) | 17.2 ps (`clk`, mean 319.5 ps at SS) | 15.7 ps (mean 358.3 ps) | 15.7 ps | sign-off clocks, own check |
+| SLVT share of cells | at most 32% | 7.5% | 7.5% | 11.1% | 5.5% | 5.5% | own check |
+| M6 and M7 strap track share | at most 30% each | 23.4% and 3.0% | 23.4% and 3.0% | 23.4% and 3.0% | 23.4% and 3.0% | the same | own check |
+| Supply feed points on their own straps | all | 79 of 79 | 79 of 79 on 1.1's points | 79 of 79 on 1.1's points | 79 of 79 | 79 of 79 | own check |
+| Shapes on M8, M9, V7, V8, V9 and Pad | 0 | 0 on each | 0 on each | 0 on each | 0 on each | 0 on each | own check on the GDS |
+| Preview throughput, sustained workload | at least 3.8 pixels per cycle | 3.959 on the RTL | 3.959 | 3.959 (4.56 Gpixel/s) | 3.959 (4.16 Gpixel/s) | 3.959 | sign-off bench |
+| All 18 SRAMs at full size | 21,471 um2 | the same | 21,471.5 um2 | 21,471.5 um2 | the same | the same | sign-off goals |
+| Die area and aspect | at most 74,000 um2, 1.52 to 1.68 | the same (1.3's outline) | 72,563.6 um2, 1.587 (1.1's outline) | 72,563.6 um2, 1.587 (1.1's outline) | the same | the same | sign-off goals, frozen |
+| Keep-out, 30 x 30 um at the south-east corner | empty on every layer | empty | empty | empty | empty | empty | own check |
+| DRC and LVS | no error beyond a stock block's | not run | pass | pass | pass | pass | sign-off drc, lvs |
+| Routing on M1 to M7 | no open, short or violation | 0 violations on the new branches; sign-off routing not yet run | pass, 0 router violations | pass, 0 router violations | pass | pass | sign-off routing |
+| Testbench | every run passes | twelve runs of the patched bench on the RTL | twelve runs and the gate-level runs | twelve runs and the gate-level runs | eleven; twelve in R08 | eleven | sign-off bench, gatesim |
+| Four-state reset, routed netlist | no unknown control output | pass at pin skews -40, -10, 0, +10 ns | pass at the same skews | pass at pin skews -40, -10, 0, +10 ns | pass at the same skews | fails (listed) | own check |
+| Coverage | per the limits | not run | 99.6% of lines, 99.2% of branches | 99.6% of lines, 99.2% of branches | 99.6%, 99.0% | the same as 1.1 | sign-off coverage |
+| Mutants | per the limits | not run | 96.7% of all, 95% of control | 96.7% of all, 95% of control | 93.3%, 95%; 96.7% and 95% in R08 | 96.7%, 95% | sign-off mutants |
+| Power on the workload | reported | not run | 143.3 mW (leakage 2.50 mW) | 153.9 mW | 141.8 mW | 141.8 mW | sign-off power |
+| Cells | about 78,000 planned, corrected to about 103,000 | the same cells as 1.3 | 121,838 placed (2,520 spare), 102,953 synthesized | 118,166 placed, 103,748 synthesized | 118,004, 102,953 | 117,990, 102,967 | sign-off size, placement |
+| Spare cells | clusters of the plan, every flop within 15 um | 5 spares and 1 tie used, in 4 clusters | 180 clusters, 2,520 cells, 301.8 um2; reach at most 13.24 um, gap 18.7 um | none | none | none | own check |
+| Masks changed against release 1.3 | M1 to M4 and V1 to V3 only | M2, M3, M4, V1, V2, V3 | - | - | - | - | own check on the GDS, sign-off frozen |
 
 The ECO's own targets, as goals of its sign-off configuration, all held in R07: at most 60 cells
 added (20), at most 10 removed (6), at most 2,000 nets rerouted (78), setup at SS and hold at FF no
@@ -100,9 +128,25 @@ whose rows are in `doc/design_review.rst`; sign-off of 1.0 (R06) and of 1.1 (R07
 release 1.2: the grade's level with its generated constraints, its build from synthesis to GDS on
 the 1.1 outline, pins and feed points, all flops but the four reset-synchronizer stages on the 16
 balanced chains, its own checks (`make g1150-own-checks`, with the feed-point check of review row
-S2), its hand-off views, the review rows S1 to S7, and its sign-off (R11, R12).
+S2), its hand-off views, the review rows S1 to S7, and its sign-off (R11, R12). For release 1.3:
+the level rules shared with the speed grade, the spare-cell stage and grid, the spare check
+(`make check-spares`, review rows M2 and M8) and the spare-cell map among the hand-off views, all
+flops of the function on the chains with the spare flops as a class of their own, the own checks
+(`make spares-own-checks`), the review rows M1 to M8, and the recorded sign-off (R13). For release
+1.3.1: the specification, the RTL and test patches with the DROPPED and EMPTY saturation tests, the
+patch derivation onto spares, the metal-only ECO stage, the mask list (`make mask-diff`), and its
+own checks (`make metal1-own-checks`).
 
 Open, and listed:
+
+- Release 1.3.1 has no whole sign-off run yet: drc, lvs, routing, timing, power, IR, gate-level
+  simulation (with the DROPPED test on the ECO'd netlist), coverage, mutants and its goals are
+  unjudged by the sign-off command. Its own checks and a sign-off run limited to frozen, structure,
+  placement and equiv passed (R15). Tag v1.3.1 is not set.
+- The EMPTY saturation test runs on the RTL only (review row M1); gate simulation, coverage and
+  mutants never reach EMPTY's saturated state, which rests on equivalence.
+- Two cuts of 1.3.1 leave the upper part of the cut branch (from M5 up) on the old net as a stub,
+  so that no M5 to M7 shape changes; they add a little wire to those nets.
 
 - The four-state reset simulation of the 1.0 routed netlist still fails (`tests/misses`); 1.1 fixes
   it. In 1.1 the handshake becomes known only after the ring side's own transfer when the ring reset
@@ -133,15 +177,18 @@ The project needs the ASAP7 kit and the flow scripts in `$FLOW_HOME`, the tools 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, the testbench, coverage and mutants of 1.0 and 1.1, the flow through detailed routing, the early sign-off on the placed design, the slack gate, equivalence, the 1.1 ECO with its equivalence and four-state reset, the 1.2 grade through detailed routing with its early sign-off, slack gate, equivalence, floorplan, scan and feed-point checks, and the mutant proofs |
+| `make ci` | The test command: model checks, the testbench, coverage and mutants of 1.0 and 1.1, the flow through detailed routing, the early sign-off on the placed design, the slack gate, equivalence, the 1.1 ECO with its equivalence and four-state reset, the 1.2 grade and the 1.3 base through detailed routing with their early sign-off, slack gate, equivalence, floorplan, scan, feed-point (and spare-grid) checks, the 1.3.1 ECO stage with its equivalence, spare check and the DROPPED test on the RTL, and the mutant proofs |
 | `make bench` | The testbench in the simulator |
 | `make synth`, `make place`, `make final`, `make gds` | The flow, stage by stage; each stage reruns only when its inputs change |
 | `make own-checks` | The project's own checks on the final layout |
 | `make check-negatives` | Each own check on a bad input, where it must fail (about 20 minutes) |
-| `make signoff` | Every level from a clean checkout to GDS, the 1.0 and 1.1 DEFs held to R06's and R07's hashes, then each level's own checks and whole sign-off run, one level after the other (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2` run one level; `SIGNOFF_FLAGS=--record` writes the record, `--release` applies the release bars, which compare with it) |
+| `make signoff` | Every level from a clean checkout to GDS, the 1.0, 1.1, 1.2 and 1.3 DEFs held to the hashes of R06, R07, R11 and R13, then each level's own checks and whole sign-off run, one level after the other (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-1.3`, `signoff-1.3.1` run one level; `SIGNOFF_FLAGS=--record` writes the record, `--release` applies the release bars, which compare with it) |
 | `make eco1-layout`, `make eco1-gds` | Release 1.1: the patched copy, its synthesis and the ECO stage on the routed 1.0 database |
 | `make eco1-bench`, `make eco1-own-checks`, `make eco1-signoff` | The testbench, the own checks and the whole sign-off of release 1.1 |
 | `make g1150-final`, `make g1150-gds`, `make g1150-own-checks` | Release 1.2: the grade's layout in `build/1150`, its GDS and its own checks |
+| `make spares-final`, `make spares-gds`, `make spares-own-checks`, `make spares-signoff-run` | Release 1.3: the base with spare cells in `build/spares`, its GDS, own checks and whole sign-off |
+| `make metal1-layout`, `make metal1-gds`, `make metal1-own-checks`, `make metal1-signoff-run` | Release 1.3.1: the patch onto spares and the metal-only ECO stage on the held 1.3 database, its GDS, own checks and whole sign-off |
+| `make metal1-bench`, `make metal1-empty-saturation`, `make metal1-changed-paths`, `make mask-diff` | The patched bench, the EMPTY saturation test (about 11 minutes), the slack of the paths through the cut pins on 1.3 and 1.3.1, the masks that differ |
 | `make slack-groups`, `make g1150-picture-ir` | Worst slack by group of the grade's budget on a routed database; the drop map of a sign-off run |
 | `make formal-mutants` | The unit-level proofs about the surviving mutants |
 | `make handoff` | The hand-off views of every release |
@@ -149,5 +196,5 @@ The project needs the ASAP7 kit and the flow scripts in `$FLOW_HOME`, the tools 
 
 Documents: `doc/plan.rst` (the plan and the design as built), `doc/interface.rst` (the interface
 specification), `doc/design_review.rst` (review findings and their tests), `doc/integration.rst`
-(integration reference, with what 1.1 and 1.2 change for chip integration), `tb/README.rst` (the
+(integration reference, with what 1.1, 1.2, 1.3 and 1.3.1 change for chip integration), `tb/README.rst` (the
 testbench), `runs/runs.rst` (the runs).
