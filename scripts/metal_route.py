@@ -82,6 +82,13 @@ def split_records(lines, start, end):
     return records, named
 
 
+def net_records(lines):
+    """The NETS section's records in order and by name, with the section's first and last line."""
+    start, end = section(lines, 'NETS')
+    records, named = split_records(lines, start, end)
+    return records, named, start, end
+
+
 def parse_net(record):
     """Connections, the text before ROUTED, and the wiring items of a net record."""
     text = '\n'.join(record)
@@ -329,10 +336,8 @@ def pin_nodes(wiring, shapes):
 def cut(arguments):
     base = read_lines(arguments.base)
     patched = read_lines(arguments.patched)
-    start, end = section(base, 'NETS')
-    _, base_nets = split_records(base, start, end)
-    start, end = section(patched, 'NETS')
-    records, patched_nets = split_records(patched, start, end)
+    _, base_nets, _, _ = net_records(base)
+    records, patched_nets, _, _ = net_records(patched)
     pins = Pins(arguments.cell_lef, base)
     top = metal_index(arguments.top)
 
@@ -399,7 +404,7 @@ def cut(arguments):
 
     # patched DEF less the cut branches; the patches of removed nodes go with them
     out = []
-    start, end = section(patched, 'NETS')
+    _, _, start, end = net_records(patched)
     out += patched[:start + 1]
     for record in records:
         name = record[0].split()[1]
@@ -500,8 +505,7 @@ def write_scratch(arguments, lines, route_pins, pins):
 
     held_layers = {'M%d' % index for index in range(1, metal_index(arguments.top) + 2)} | \
         {'V%d' % index for index in range(1, metal_index(arguments.top) + 1)}
-    start, end = section(lines, 'NETS')
-    records, _ = split_records(lines, start, end)
+    records, _, start, end = net_records(lines)
     blockages = []
     for record in records:
         name = record[0].split()[1]
@@ -547,12 +551,8 @@ def write_scratch(arguments, lines, route_pins, pins):
 
 def splice(arguments):
     cut_lines = read_lines(arguments.cut)
-    routed = read_lines(arguments.routed)
-    scratch = read_lines(arguments.scratch)
-    start, end = section(scratch, 'NETS')
-    _, to_route = split_records(scratch, start, end)
-    start, end = section(routed, 'NETS')
-    _, routed_nets = split_records(routed, start, end)
+    _, to_route, _, _ = net_records(read_lines(arguments.scratch))
+    _, routed_nets, _, _ = net_records(read_lines(arguments.routed))
     new_wiring = {}
     for name in to_route:
         if name not in routed_nets:
@@ -568,8 +568,7 @@ def splice(arguments):
             if metal_index(layer) > top:
                 fail('the router used %s for %s' % (layer, name))
         new_wiring[name] = items
-    start, end = section(cut_lines, 'NETS')
-    records, named = split_records(cut_lines, start, end)
+    records, named, start, end = net_records(cut_lines)
     missing = sorted(set(new_wiring) - set(named))
     if missing:
         fail('routed nets missing from the cut DEF: %s' % ' '.join(missing))
