@@ -111,6 +111,20 @@ negative-spares:
 	  -- $(NEGATIVE_MAKE) check-spares LAYOUT_DIR=$(NEGATIVE_DIR)/spares \
 	  $(addprefix -o $(NEGATIVE_DIR)/spares/,6_final.def spare_map.tsv scan_chains.tsv)
 
+# The metal change's cut with M1 as the highest layer it may alter: every cut pin is reached through
+# a V1 via, whose upper metal is M2, so the stage must stop before routing.
+NEGATIVE_METAL_WORK ?= build/metal1/layout/work
+
+negative-metal-cut:
+	$(call negative_need,$(METAL1_BASE_DEF) $(NEGATIVE_METAL_WORK)/patched.def)
+	@mkdir -p $(NEGATIVE_DIR)/metal_cut
+	@$(NEGATIVE_EXPECT) metal-cut $(NEGATIVE_DIR)/metal_cut.log \
+	  -e '^metal_route: the cut of .* would fall above M1$$' \
+	  -- python3 scripts/metal_route.py cut --base $(METAL1_BASE_DEF) --patched $(NEGATIVE_METAL_WORK)/patched.def \
+	  --cell-lef $(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS) --tech-lef $(LAYOUT_TECH_LEF) --top M1 \
+	  --out $(NEGATIVE_DIR)/metal_cut/cut.def --changes $(NEGATIVE_DIR)/metal_cut/changes.tsv \
+	  --scratch $(NEGATIVE_DIR)/metal_cut/scratch.def
+
 # The speed grade's constraints: a committed copy with the preview budget left at 1.0's 475 ps,
 # and a source constraint file with one stream budget line taken out.
 negative-grade-sdc:
