@@ -131,7 +131,7 @@ metal1-signoff-run:
 handoff: metal1-handoff
 
 metal1-handoff: metal1-gds metal1-netlist metal1-used
-	@$(METAL1_SUB) handoff-views HANDOFF_SPARES=1
+	@$(METAL1_SUB) handoff-views HANDOFF_SPARES=1 SPARES_USED=$(METAL1_USED)
 
 metal1-handoff-sta:
 	@$(METAL1_SUB) handoff-sta

@@ -60,11 +60,12 @@ endef
 
 # spare-cell map of the final DEF, written by the spare-grid check
 $(eval $(call handoff_inputs,spares,$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/spare_map.tsv $(LAYOUT_DIR)/scan_chains.tsv \
-  scripts/check_spares.py $(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS)))
+  scripts/check_spares.py $(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS) $(SPARES_USED)))
 $(HANDOFF_NAME)_spares.tsv: $(HANDOFF_DIR)/stamps/spares.sha
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "handoff: spare-cell map"
-	@python3 scripts/check_spares.py --write-map $@ $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/spare_map.tsv \
+	@python3 scripts/check_spares.py --write-map $@ $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/spare_map.tsv \
 	  $(LAYOUT_DIR)/scan_chains.tsv $(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS) > $(HANDOFF_DIR)/logs/spares.log 2>&1 \
 	  || { rm -f $@; tail -5 $(HANDOFF_DIR)/logs/spares.log; exit 1; }
 

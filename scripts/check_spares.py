@@ -736,15 +736,17 @@ def check_scan(report, layout, masters, chains, chains_path, flops, spares):
                    ", but %s" % listed(spares_on))
 
 
-def write_map(path, layout, clusters, planned, centres):
+def write_map(path, layout, clusters, planned, centres, used):
     with open(path, "w") as stream:
-        stream.write("# spare-cell map of the final layout: cluster, kind, centre (um), cells as name:master\n")
+        stream.write("# spare-cell map of the final layout: cluster, kind, centre (um), cells as name:master,"
+                     " with :used on each spare that a metal change took\n")
         stream.write("cluster\tkind\tx_um\ty_um\tcells\n")
         for number, cells in sorted(clusters.items()):
             x, y = centres[number]
             stream.write("spare_c%03d\t%s\t%.3f\t%.3f\t%s\n" % (
                 number, planned[number]["kind"], x, y,
-                ",".join("%s:%s" % (name, layout.components[name][0]) for name in sorted(cells))))
+                ",".join("%s:%s%s" % (name, layout.components[name][0], ":used" if name in used else "")
+                         for name in sorted(cells))))
 
 
 def main():
@@ -777,7 +779,7 @@ def main():
     check_scan(report, layout, masters, chains, options.scan_chains, flops, spares)
 
     if options.write_map:
-        write_map(options.write_map, layout, clusters, planned, centres)
+        write_map(options.write_map, layout, clusters, planned, centres, used)
     print("summary  clusters %d (%s), spare cells %d, spare area %.1f um2, largest gap %.1f um, worst reach %.1f um"
           % (len(clusters), kind_text, len(spares), area, gap, worst))
     if report.failures:
