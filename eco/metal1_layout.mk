@@ -141,9 +141,13 @@ metal1-picture:
 
 # continuous integration: the change on the base that CI builds, its equivalence and the DROPPED
 # test on the patched RTL (run errors, which ends in it)
-.PHONY: ci-metal1
+.PHONY: ci-metal1 ci-metal1-synth
 
-ci-metal1: ci-spares-routed
+# the patched copy's synthesis needs no layout, so it runs beside the layouts of the other levels
+ci-metal1-synth: eco1-src
+	$(MAKE) --no-print-directory metal1-synth
+
+ci-metal1: ci-spares-routed ci-metal1-synth
 	$(MAKE) --no-print-directory metal1-layout
 	$(MAKE) --no-print-directory metal1-netlist metal1-used
 	$(CHECK) metal1-slack python3 scripts/check_slack.py $(METAL1_FIGURES) 6_final
