@@ -7,7 +7,7 @@ shape on M8, M9, V7, V8, V9 or Pad.
 
 Every figure in these notes names the run that made it. Release 1.1 (commit b5169d1, runs R07
 and R08), release 1.2 (the 1.15 GHz grade, runs R09 to R12), release 1.3 (the tape-out base with
-spare cells, runs R13 and R14) and release 1.3.1 (its metal change, R15 on) are described in their
+spare cells, commit ba1e514, runs R13 and R14) and release 1.3.1 (its metal change, R15 on) are described in their
 own sections below; the rest of these notes holds for every release unless it says otherwise. Release 1.0 is commit 9d72ba3, whose
 sign-off under the release bars (run R06, from a clean checkout) passed. R06 built the same layout as
 R05 and gave the same figures. R05 is the layout of commit 151a724, built from a clean checkout, and

@@ -134,10 +134,36 @@ add 1.7% of cell area; power rises by 1.0% and the worst drop by 0.05 points.
 R14 Release 1.3, release
 ------------------------
 
-``make signoff-1.3 SIGNOFF_FLAGS=--release`` in a clean clone of commit ba1e514 with an empty
-``HOME``: the release databases of 1.0, 1.1, 1.2 and 1.3 are rebuilt and held to their hashes, the
-level's own checks run, then the whole sign-off under the release bars. (Result below, once it
-ends.)
+R14 is the run under the release bars of commit ba1e514, which holds R13's rows in
+``runs/signoff.csv`` and the 1.3 DEF's hash::
+
+   make signoff-1.3 SIGNOFF_FLAGS=--release
+
+A clean clone of ba1e514, run with an empty ``HOME`` and a bare environment, built 1.0, 1.1, 1.2
+and 1.3 from nothing into an empty build folder. Its first sign-off ran where no copy of the locked
+limits lies beside the clone, so its lock check would have read as not applicable; it was stopped,
+and the target was run again from a second clean clone of ba1e514 beside the lock, on the same
+build folder. There the four release DEFs matched their hashes (1.0 R06, 1.1 R07, 1.2 R11, 1.3
+R13), the level's own checks passed as in R13, and the target took 121 minutes and ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 838 s
+   PASS  gatesim      24 of 24 items passed, 4457 s
+   PASS  drc          3 of 3 items passed, 6211 s
+   PASS  routing      6 of 6 items passed, 6814 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS evenlode_rvd_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of its report equals R13's. Release 1.3 is commit ba1e514 (tag ``v1.3``).
+
+CI of the levels
+----------------
+
+``.ci/run`` in a clean clone of 0b9f108 with an empty ``HOME`` ran the full CI in 36.9 minutes
+beside R14's build, and passed: the 1.3 flow through detailed routing with its slack gate, early
+sign-off, floorplan, spare-grid, scan-shift, feed-point and equivalence checks, and the 1.3.1 ECO
+stage on the rebuilt base (whose DEF matched R13's hash) with its equivalence, spare check and the
+DROPPED test on the patched RTL, beside the other levels.
 
 R15 Release 1.3.1, the metal change
 -----------------------------------
@@ -224,7 +250,17 @@ metal1-changed-paths``; slack in ps):
 
 The EMPTY enable is now the counter's all-ones term ANDed in: the path from ``empty_count[1]``
 through the incrementer's chain and the spare NAND2 to the clock gate's enable keeps 13.9 ps at SS.
-A sign-off run with ``--only frozen,routing,structure,placement,equiv`` on this database
-(``build/signoff/metal1-sub``) passed frozen, with base layers, ports, pins, pin order, outline and
-tree held to the 1.3 DEF and no shape changed on M5 to M7 or V4 to V6, and passed structure,
-placement and equivalence.
+A sign-off run with ``--only frozen,routing,structure,placement,equiv`` and two jobs on this
+database (``build/signoff/metal1-sub``), beside R14, printed::
+
+   PASS  structure    6 of 6 items passed, 87 s
+   PASS  placement    4 of 4 items passed, 188 s
+   PASS  equiv        6 of 6 items passed, 316 s
+   PASS  frozen       12 of 12 items passed, 628 s
+
+so the frozen table held base layers, ports, pins, pin order, outline and tree to the 1.3 DEF,
+with no shape changed on M5 to M7 or V4 to V6. It was stopped in its routing check, when the
+machine's memory in use reached 42 GB with R14's sign-off beside it, so it wrote no report and its
+figures (among them the count of rerouted nets) are not known. A second such run for slack,
+electrical and clocks was stopped for the same reason before it reported anything. The whole
+sign-off of 1.3.1 has not been run.

@@ -133,6 +133,15 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,811
+   * - R14 release 1.3, release
+     - ba1e514
+     - GDS, release sign-off, PASS
+     - +18.0 (sign-off, SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0
+     - 20,811
    * - R15 release 1.3.1, metal change
      - 1972677
      - GDS, own checks, sign-off with --only (frozen, structure, placement, equiv), PASS

@@ -29,10 +29,12 @@ speed grade, `flow/level.mk`). It takes the place of release 1.1 on the chip: ou
 pin order, keep-out and feed points are 1.1's; the tree, mean clock arrival, scan chains, power and
 drop are new (`doc/integration.rst`, section Release 1.3). What differs from 1.1: the spare cells
 (2,520 cells, 301.8 um2, every flop of the function within 15 um of a cluster), all flops of the
-function on the 16 chains, and a layout of its own. Its recorded sign-off run (R13, `--record`, on
-the layout of commit 12253d0) ended in SIGNOFF PASS with 29 checks passed; its DEF hash is held in
-`runs/release_defs.sha256`. The 1.3 figures below are R13's. The run under the release bars from a
-clean checkout (R14) is recorded in `runs/r13_r16_release_1_3.rst`.
+function on the 16 chains, and a layout of its own. Release 1.3 is commit ba1e514 (tag `v1.3`).
+Its recorded sign-off run (R13, `--record`, on the layout of commit 12253d0, which ba1e514
+rebuilds unchanged) ended in SIGNOFF PASS with 29 checks passed, and the run under the release bars
+from a clean checkout of ba1e514 (R14) also ended in SIGNOFF PASS, with 30 checks passed and none
+open; its figures equal R13's. Its DEF hash is held in `runs/release_defs.sha256`. The 1.3 figures
+below are R13's; records are in `runs/r13_r16_release_1_3.rst`.
 
 Release 1.3.1 changes only metal: DROPPED and EMPTY stop at 0xFFFF and ID reads 0x52564402
 (interface specification, section Release 1.3.1). The RTL change is `eco/metal1_rtl.patch`, the
@@ -132,7 +134,7 @@ S2), its hand-off views, the review rows S1 to S7, and its sign-off (R11, R12). 
 the level rules shared with the speed grade, the spare-cell stage and grid, the spare check
 (`make check-spares`, review rows M2 and M8) and the spare-cell map among the hand-off views, all
 flops of the function on the chains with the spare flops as a class of their own, the own checks
-(`make spares-own-checks`), the review rows M1 to M8, and the recorded sign-off (R13). For release
+(`make spares-own-checks`), the review rows M1 to M8, and its sign-off (R13, R14). For release
 1.3.1: the specification, the RTL and test patches with the DROPPED and EMPTY saturation tests, the
 patch derivation onto spares, the metal-only ECO stage, the mask list (`make mask-diff`), and its
 own checks (`make metal1-own-checks`).
