@@ -89,6 +89,24 @@ def net_records(lines):
     return records, named, start, end
 
 
+def with_wiring(lines, wiring_of):
+    """The DEF with new wiring for the nets for which wiring_of(name, items) gives a list."""
+    records, _, start, end = net_records(lines)
+    out = lines[:start + 1]
+    for record in records:
+        name = record[0].split()[1]
+        connections, head, items = parse_net(record)
+        new = wiring_of(name, items)
+        if new is None:
+            out += record
+            continue
+        out += [head]
+        if new:
+            out += ['      + ROUTED ' + new[0]] + ['      NEW ' + item for item in new[1:]]
+        out[-1] += ' ;'
+    return out + lines[end:]
+
+
 def parse_net(record):
     """Connections, the text before ROUTED, and the wiring items of a net record."""
     text = '\n'.join(record)
@@ -337,7 +355,7 @@ def cut(arguments):
     base = read_lines(arguments.base)
     patched = read_lines(arguments.patched)
     _, base_nets, _, _ = net_records(base)
-    records, patched_nets, _, _ = net_records(patched)
+    _, patched_nets, _, _ = net_records(patched)
     pins = Pins(arguments.cell_lef, base)
     top = metal_index(arguments.top)
 
@@ -403,21 +421,9 @@ def cut(arguments):
                 changes.append(('join', name, '%s/%s' % pin, '%s/%s' % anchor))
 
     # patched DEF less the cut branches; the patches of removed nodes go with them
-    out = []
-    _, _, start, end = net_records(patched)
-    out += patched[:start + 1]
-    for record in records:
-        name = record[0].split()[1]
-        if name not in cut_items:
-            out += record
-            continue
-        connections, head, items = parse_net(record)
-        kept = Wiring(items).kept_items(items, cut_items[name])
-        out += [head]
-        if kept:
-            out += ['      + ROUTED ' + kept[0]] + ['      NEW ' + item for item in kept[1:]]
-        out[-1] += ' ;'
-    out += patched[end:]
+    def less_cuts(name, items):
+        return Wiring(items).kept_items(items, cut_items[name]) if name in cut_items else None
+    out = with_wiring(patched, less_cuts)
     with open(arguments.out, 'w') as stream:
         stream.write('\n'.join(out))
 
@@ -568,21 +574,11 @@ def splice(arguments):
             if metal_index(layer) > top:
                 fail('the router used %s for %s' % (layer, name))
         new_wiring[name] = items
-    records, named, start, end = net_records(cut_lines)
+    _, named, _, _ = net_records(cut_lines)
     missing = sorted(set(new_wiring) - set(named))
     if missing:
         fail('routed nets missing from the cut DEF: %s' % ' '.join(missing))
-    out = cut_lines[:start + 1]
-    for record in records:
-        name = record[0].split()[1]
-        if name not in new_wiring:
-            out += record
-            continue
-        connections, head, items = parse_net(record)
-        items = items + new_wiring[name]
-        out += [head, '      + ROUTED ' + items[0]] + ['      NEW ' + item for item in items[1:]]
-        out[-1] += ' ;'
-    out += cut_lines[end:]
+    out = with_wiring(cut_lines, lambda name, items: items + new_wiring[name] if name in new_wiring else None)
     with open(arguments.out, 'w') as stream:
         stream.write('\n'.join(out))
     print('metal_route: %d nets given new wiring' % len(new_wiring))
