@@ -163,7 +163,9 @@ CI of the levels
 beside R14's build, and passed: the 1.3 flow through detailed routing with its slack gate, early
 sign-off, floorplan, spare-grid, scan-shift, feed-point and equivalence checks, and the 1.3.1 ECO
 stage on the rebuilt base (whose DEF matched R13's hash) with its equivalence, spare check and the
-DROPPED test on the patched RTL, beside the other levels.
+DROPPED test on the patched RTL, beside the other levels. With the 1.3.1 synthesis moved beside the
+other layouts, the full CI passed again in a clean clone of 23dd61a with an empty ``HOME`` in 30.9
+minutes (23 own checks and the early sign-off runs).
 
 R15 Release 1.3.1, the metal change
 -----------------------------------
