@@ -9,6 +9,10 @@ METAL1_BASE_DEF = $(METAL1_BASE_LAYOUT)/6_final.def
 METAL1_LAYOUT = $(METAL1_DIR)/layout
 METAL1_PATCH ?= $(METAL1_DIR)/patch/metal1_patch.tcl
 METAL1_TOP_LAYER = M4
+# a new branch that leaves violations at the pin it joins is routed again to the net's next
+# nearest pin, up to this many routing attempts in all
+METAL1_ROUTE_ATTEMPTS = 3
+METAL1_ROUTE_ATTEMPTS_LIST = $(shell seq $(METAL1_ROUTE_ATTEMPTS))
 METAL1_LAYOUT_VARS = $(SPARES_VARS) LAYOUT_DIR=$(METAL1_LAYOUT) SCAN_DIR=$(METAL1_DIR)/scan \
   STAMP_DIR=$(METAL1_DIR)/stamps SYNTH_DIR=$(METAL1_DIR)/synth RTL_LIST=$(METAL1_RTL_LIST) \
   BENCH_LIST=$(METAL1_BENCH_LIST) BENCH_DIR=$(METAL1_DIR)/bench
@@ -53,15 +57,27 @@ $(METAL1_LAYOUT)/6_final.odb $(METAL1_LAYOUT)/6_final.def $(METAL1_LAYOUT)/6_fin
 	$(METAL1_ENV) ECO_PHASE=patch ECO_FROM=$(abspath $(METAL1_BASE_LAYOUT))/6_final.odb ECO_PATCH=$(abspath $(METAL1_PATCH)) \
 	  ECO_PATCHED_DEF=$(abspath $(METAL1_WORK))/patched.def $(PNR) flow/eco_metal.tcl \
 	  > $(METAL1_LAYOUT)/logs/6_metal1_patch.log 2>&1 || { tail -20 $(METAL1_LAYOUT)/logs/6_metal1_patch.log; exit 1; }; \
-	python3 scripts/metal_route.py cut --base $(METAL1_BASE_DEF) --patched $(METAL1_WORK)/patched.def \
-	  --cell-lef $(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS) --tech-lef $(LAYOUT_TECH_LEF) --top $(METAL1_TOP_LAYER) \
-	  --out $(METAL1_WORK)/cut.def --changes $(METAL1_LAYOUT)/reports/metal1_changes.tsv \
-	  --scratch $(METAL1_WORK)/scratch.def > $(METAL1_LAYOUT)/logs/6_metal1_cut.log 2>&1 \
-	  || { cat $(METAL1_LAYOUT)/logs/6_metal1_cut.log; exit 1; }; \
-	cat $(METAL1_LAYOUT)/logs/6_metal1_cut.log; \
-	$(METAL1_ENV) ECO_PHASE=route ECO_SCRATCH_DEF=$(abspath $(METAL1_WORK))/scratch.def \
-	  ECO_ROUTED_DEF=$(abspath $(METAL1_WORK))/routed.def $(PNR) flow/eco_metal.tcl \
-	  > $(METAL1_LAYOUT)/logs/6_metal1_route.log 2>&1 || { tail -20 $(METAL1_LAYOUT)/logs/6_metal1_route.log; exit 1; }; \
+	rm -f $(METAL1_WORK)/avoid.tsv; touch $(METAL1_WORK)/avoid.tsv; \
+	for attempt in $(METAL1_ROUTE_ATTEMPTS_LIST); do \
+	  python3 scripts/metal_route.py cut --base $(METAL1_BASE_DEF) --patched $(METAL1_WORK)/patched.def \
+	    --cell-lef $(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS) --tech-lef $(LAYOUT_TECH_LEF) --top $(METAL1_TOP_LAYER) \
+	    --out $(METAL1_WORK)/cut.def --changes $(METAL1_LAYOUT)/reports/metal1_changes.tsv --avoid $(METAL1_WORK)/avoid.tsv \
+	    --scratch $(METAL1_WORK)/scratch.def > $(METAL1_LAYOUT)/logs/6_metal1_cut.log 2>&1 \
+	    || { cat $(METAL1_LAYOUT)/logs/6_metal1_cut.log; exit 1; }; \
+	  cat $(METAL1_LAYOUT)/logs/6_metal1_cut.log; \
+	  $(METAL1_ENV) ECO_PHASE=route ECO_SCRATCH_DEF=$(abspath $(METAL1_WORK))/scratch.def \
+	    ECO_ROUTED_DEF=$(abspath $(METAL1_WORK))/routed.def $(PNR) flow/eco_metal.tcl \
+	    > $(METAL1_LAYOUT)/logs/6_metal1_route.log 2>&1 && break; \
+	  cp $(METAL1_LAYOUT)/logs/6_metal1_route.log $(METAL1_LAYOUT)/logs/6_metal1_route_$$attempt.log; \
+	  grep -Eq '^figure metal_route_violations +[1-9]' $(METAL1_LAYOUT)/logs/6_metal1_route.log \
+	    || { tail -20 $(METAL1_LAYOUT)/logs/6_metal1_route.log; exit 1; }; \
+	  [ $$attempt -lt $(METAL1_ROUTE_ATTEMPTS) ] || { echo "metal1: violations left after $$attempt routing attempts"; \
+	    cat $(METAL1_LAYOUT)/reports/6_metal_drc.rpt; exit 1; }; \
+	  echo "metal1: routing attempt $$attempt left violations:"; cat $(METAL1_LAYOUT)/reports/6_metal_drc.rpt; \
+	  python3 scripts/metal_route.py avoid --report $(METAL1_LAYOUT)/reports/6_metal_drc.rpt \
+	    --changes $(METAL1_LAYOUT)/reports/metal1_changes.tsv --avoid $(METAL1_WORK)/avoid.tsv || exit 1; \
+	done; \
+	cp $(METAL1_WORK)/avoid.tsv $(METAL1_LAYOUT)/reports/metal1_avoided_joins.tsv; \
 	python3 scripts/metal_route.py splice --cut $(METAL1_WORK)/cut.def --routed $(METAL1_WORK)/routed.def \
 	  --scratch $(METAL1_WORK)/scratch.def \
 	  --top $(METAL1_TOP_LAYER) --out $(METAL1_LAYOUT)/6_final.def || exit 1; \

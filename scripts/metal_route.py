@@ -7,6 +7,8 @@ cut:    from the base DEF and the patched DEF (the same wiring, new connections)
         only the new branches are nets to route and the wiring of every other net near them is
         a routing blockage.
 splice: adds the wiring that the router gave the scratch nets to the cut DEF.
+avoid:  after a routing attempt that left violations, adds the pin that each offending net joined
+        at to a list of pins that the next cut does not join at; the next nearest pin is taken.
 
 A cut removes the wiring next to the pin on the layers up to --top (M4). Where the branch goes
 higher before it meets the rest of the net, the part from there on stays on the net, so that no
@@ -14,6 +16,7 @@ shape above --top changes; the cut stops with an error if nothing up to --top ca
 """
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -215,14 +218,23 @@ class Wiring:
         as they lie on metal up to top. Returns the layer above top where the walk stopped short of
         a junction, leaving the rest of the branch on the net, or None."""
         node = start
+        path = []
         while True:
             live = [(other, edge) for other, edge in self.edges[node] if edge not in removed]
             if len(live) != 1 or (node != start and node in stops):
                 return None
             other, edge = live[0]
             if metal_index(self.layer_of(edge)) > top:
+                # the via above keeps the wire piece that it lands on, and any vias between them,
+                # so that the stub left on the net is a wire and not a bare via landing
+                while path:
+                    kept = path.pop()
+                    removed.discard(kept)
+                    if self.items[kept[0]][0] == 'wire':
+                        break
                 return self.layer_of(edge)
             removed.add(edge)
+            path.append(edge)
             node = other
 
     def layer_of(self, edge):
@@ -359,6 +371,11 @@ def cut(arguments):
     pins = Pins(arguments.cell_lef, base)
     top = metal_index(arguments.top)
 
+    avoid = set()
+    if arguments.avoid:
+        for line in read_lines(arguments.avoid):
+            if line.strip():
+                avoid.add(tuple(line.split('\t')))
     changes = []
     route_pins = {}
     cut_items = defaultdict(set)
@@ -415,6 +432,9 @@ def cut(arguments):
                 fail('net %s keeps no pin to join a new branch to' % name)
             centre = lambda pin: box_centre(pins[pin])
             goal = box_centre([shape for pin in added for shape in pins[pin]])
+            kept = [pin for pin in kept if (name, '%s/%s' % pin) not in avoid]
+            if not kept:
+                fail('net %s has no pin left to join a new branch to' % name)
             anchor = min(kept, key=lambda pin: distance(centre(pin), goal))
             route_pins[name] = added + [anchor]
             for pin in added:
@@ -516,9 +536,8 @@ def write_scratch(arguments, lines, route_pins, pins):
     for record in records:
         name = record[0].split()[1]
         connections, head, items = parse_net(record)
-        if name in route_pins:
-            # a net that only gains a branch keeps its own wiring out of the blockages
-            continue
+        # a net that gains a branch holds its own old wiring too: the new branch then makes its
+        # own access to the pin it joins, at full spacing from the old vias on that pin
         for item in items:
             for layer, box in item_shapes(parse_item(item), widths, vias, units):
                 if layer in held_layers and near(box):
@@ -584,6 +603,38 @@ def splice(arguments):
     print('metal_route: %d nets given new wiring' % len(new_wiring))
 
 
+# avoid ----------------------------------------------------------------------------------
+
+def avoid(arguments):
+    """The joins of every net that the router's violation report names go on the avoid list."""
+    offending = set()
+    for line in read_lines(arguments.report):
+        if line.strip().startswith('srcs:'):
+            offending.update(word[4:] for word in line.split() if word.startswith('net:'))
+    if not offending:
+        fail('no net is named in %s' % arguments.report)
+    joins = {}
+    for line in read_lines(arguments.changes)[1:]:
+        fields = line.split('\t')
+        if len(fields) == 4 and fields[0] == 'join':
+            joins[fields[1]] = fields[3]
+    listed = set()
+    if os.path.exists(arguments.avoid):
+        listed = {tuple(line.split('\t')) for line in read_lines(arguments.avoid) if line.strip()}
+    added = []
+    for name in sorted(offending):
+        if name not in joins:
+            fail('violations on %s, which joins no old net: no other pin to try' % name)
+        if (name, joins[name]) not in listed:
+            added.append((name, joins[name]))
+    if not added:
+        fail('every offending net already avoids its pin')
+    with open(arguments.avoid, 'a') as stream:
+        for name, pin in added:
+            stream.write('%s\t%s\n' % (name, pin))
+            print('metal_route: %s will not join at %s again' % (name, pin))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest='command', required=True)
@@ -597,17 +648,19 @@ def main():
     one.add_argument('--out', required=True)
     one.add_argument('--changes', required=True)
     one.add_argument('--scratch', required=True)
+    one.add_argument('--avoid', help='pins not to join at, one "net<TAB>cell/pin" per line')
     two = commands.add_parser('splice')
     two.add_argument('--cut', required=True)
     two.add_argument('--routed', required=True)
     two.add_argument('--scratch', required=True)
     two.add_argument('--top', default='M4')
     two.add_argument('--out', required=True)
+    three = commands.add_parser('avoid')
+    three.add_argument('--report', required=True)
+    three.add_argument('--changes', required=True)
+    three.add_argument('--avoid', required=True)
     arguments = parser.parse_args()
-    if arguments.command == 'cut':
-        cut(arguments)
-    else:
-        splice(arguments)
+    {'cut': cut, 'splice': splice, 'avoid': avoid}[arguments.command](arguments)
 
 
 if __name__ == '__main__':
