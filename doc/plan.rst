@@ -628,10 +628,17 @@ refuses a base that differs. The change itself is ``eco/metal1_rtl.patch`` on th
   no cell is added, removed, moved or resized. Each net keeps its wiring, except the wiring next to
   a pin the patch takes from it, on M4 and below, up to the first junction; where that branch rises
   above M4 before it joins the net, its upper part stays on the net, so that no shape above M4
-  changes, and the stage stops before routing if a cut would fall above M4. Only the new branches
-  are routed, on M2 to M4, in a scratch database in which every other wire near them is a blockage;
-  their wiring is then added to the DEF, which becomes the stage's database, extracted and timed.
+  changes, and the stage stops before routing if a cut would fall above M4; such a cut keeps the
+  wire piece that the via above lands on, so that the stub meets the minimum area. Only the new
+  branches are routed, on M2 to M4, in a scratch database in which every other wire near them is a
+  blockage, the old wiring of the net that a branch joins included, so that the branch makes its
+  own access to the pin it joins at full spacing from the old vias there. A branch that still
+  leaves violations is routed again to its net's next nearest pin, up to three attempts in all.
+  Their wiring is then added to the DEF, which becomes the stage's database, extracted and timed.
 
 ``make mask-diff`` compares the GDS of 1.3 and 1.3.1 layer by layer and fails on a change outside
 M1 to M4 and V1 to V3. The first change cut four pins and used five spares and one tie, routed 13
-nets and changed the masks of M2, M3, M4, V1, V2 and V3 (R15).
+nets and changed the masks of M2, M3, M4, V1, V2 and V3 (R15). Its first whole sign-off (R16)
+failed routing on cut shorts where new branches met old vias on the joined pins, and on two M4
+stubs left as bare via landings; the stage as described above (R17) routed the same change again,
+with one branch moved to its net's driver pin, and the masks of the same six layers changed.

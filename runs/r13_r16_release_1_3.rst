@@ -266,3 +266,78 @@ machine's memory in use reached 42 GB with R14's sign-off beside it, so it wrote
 figures (among them the count of rerouted nets) are not known. A second such run for slack,
 electrical and clocks was stopped for the same reason before it reported anything. The whole
 sign-off of 1.3.1 has not been run.
+
+R16 Release 1.3.1, recorded sign-off, failed
+--------------------------------------------
+
+``make metal1-signoff-run SIGNOFF_FLAGS=--record`` on the R15 database (commit 8933fc7's layout,
+six jobs, 119 minutes, peak 33.7 GB in use on the machine) ended in SIGNOFF FAIL: 28 checks passed
+and routing failed, five of its eight items passed. Its violation list::
+
+   Cut Short/V1: _1682_ at 17.631 107.613 um
+   Cut Short/V1: spare_c116_lo at 12.501 155.097 um
+   Cut Short/V1: u_dispatch._0375_ at 20.925 97.083 um
+   Cut Short/V1: u_regs.u_node._0064_ at 31.293 174.645 um
+   Cut Short/V2: spare_c116_lo at 12.681 155.097 um
+   Min Area/M4: u_regs.u_node._0032_ at 19.500 155.916 um
+   Min Area/M4: u_regs.u_node._0064_ at 31.260 201.276 um
+
+The cut shorts are each at the old pin that a new branch joins (``u_dispatch._1770_/A3``,
+``spare_c116_xor/B``, ``u_dispatch._1246_/Y``, ``u_regs.u_node._0717_/Y``): the scratch database
+left the joined net's own wiring out of its blockages, so the router put its via onto the pin
+partly over the old via of the same net. The two min-area errors are the stubs that the two cuts
+which stop below a V4 via leave on M4: the cut removed the M4 wire piece under the via, and only
+the via's own M4 landing stayed. The rest passed: gatesim 24 of 24 (the DROPPED test on the ECO'd
+netlists), frozen 12 of 12, lvs, drc, slack (setup +17.974 ps at SS, hold +7.691 ps at FF, both
+R13's), ir 2.666%, power 143.3 mW and goals 9 of 9 (19 nets rerouted). Nothing was recorded.
+
+Changes for the next ECO stage (commit 71e56db, ``scripts/metal_route.py``,
+``eco/metal1_layout.mk``):
+
+- the scratch database holds a joining net's old wiring as blockages too, so that the new branch
+  makes its own access to the pin it joins, at full spacing from the old vias;
+- a net whose new branch still leaves violations in the scratch database is routed again to the
+  net's next nearest pin, up to three routing attempts in all (the pins given up are listed in
+  ``build/metal1/layout/reports/metal1_avoided_joins.tsv``);
+- a cut that stops below a via above M4 keeps the wire piece that the via lands on.
+
+R17 Release 1.3.1, second ECO stage and recorded sign-off
+---------------------------------------------------------
+
+The ECO stage of 71e56db (``make metal1-layout``, 225 s): the first routing attempt left three
+end-of-line violations on ``_1682_`` against its own old wiring at ``u_dispatch._1770_/A3``; the
+second attempt joined ``_1682_`` at its driver ``_2415_/Y`` and routed all 13 nets with no
+violation and no antenna violation. The cuts of ``_0032_`` and ``_0064_`` now remove 13 and 3
+pieces (14 and 4 before). The masks that differ from 1.3 are again M2, V1, V2, M3, V3 and M4. Every
+own check passed (``make metal1-own-checks``, 12 minutes), and the changed paths kept their
+slack: EMPTY enable +13.9 ps at SS (the same), hold +103.8 ps at FF; DROPPED +71.1 ps and
++103.0 ps; ID bit 1 +4,184.9 ps (``ring_clk``) and +45.6 ps at FF. A sign-off run limited to
+routing and frozen on this database (``build/signoff/metal1-routing``, four jobs, 26 minutes)
+printed::
+
+   PASS  frozen       12 of 12 items passed, 652 s
+   PASS  routing      6 of 6 items passed, 1572 s
+
+
+``make metal1-signoff-run SIGNOFF_FLAGS=--record`` on this database (six jobs, 107 minutes, peak
+36.4 GB in use on the machine with a CI subset beside it) ended::
+
+   PASS  frozen       12 of 12 items passed, 1130 s
+   PASS  slack        42 of 42 items passed, 3657 s
+   PASS  gatesim      24 of 24 items passed, 4945 s
+   PASS  ir           2 of 2 items passed, 5617 s
+   PASS  drc          3 of 3 items passed, 5932 s
+   PASS  routing      6 of 6 items passed, 6386 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS evenlode_rvd_metal1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and wrote its 15 figures to ``runs/signoff.csv``. Setup +17.974 ps at SS (+162.1 ps TT, +226.1 ps
+FF), hold +24.3, +13.9 and +7.7 ps at SS, TT and FF, shift setup +3.98 ns at SS: all R13's, since
+the worst paths do not pass through the change. Static drop 2.61% on VDD and 2.67% (18.7 mV) on
+VSS, within the goal of R13's figure; power on the workload 143.3 mW (leakage 2.50 mW); 121,838
+placed cells and 20,811.3 um2, as R13; port registers of ``clk`` within 12.5 ps of the mean arrival
+(338.9 ps at SS); mutants 96.7% of all and 95% of control (survivors 16 and 102, as before);
+coverage 99.6% of lines and 99.2% of branches; gate simulation 24 of 24 with the patched bench on
+the ECO'd netlists, the DROPPED saturation test among them. Routing: 0 of 126,753 signal nets open,
+0 shorts, 0 violations; goals: 19 nets rerouted (at most 100), setup and hold within 5 ps of R13,
+drop at most R13's.

@@ -44,6 +44,21 @@ evenlode_rvd_eco1,setup_slack_ns,0.017587
 evenlode_rvd_eco1,synth_cells,102953
 evenlode_rvd_eco1,timed_endpoints,120736
 evenlode_rvd_eco1,wire_length_um,1.01818e+06
+evenlode_rvd_metal1,bench_preview_pixels_per_cycle,3.959
+evenlode_rvd_metal1,cell_area_um2,20811.3
+evenlode_rvd_metal1,core_area_um2,70192.6
+evenlode_rvd_metal1,die_area_um2,72563.6
+evenlode_rvd_metal1,die_aspect,1.58687
+evenlode_rvd_metal1,excepted_endpoints,4516
+evenlode_rvd_metal1,exceptions,18
+evenlode_rvd_metal1,hold_slack_ns,0.007691
+evenlode_rvd_metal1,max_delays_ns,10.952
+evenlode_rvd_metal1,period_ns,0.952
+evenlode_rvd_metal1,power_mw,143.302
+evenlode_rvd_metal1,setup_slack_ns,0.017974
+evenlode_rvd_metal1,synth_cells,103035
+evenlode_rvd_metal1,timed_endpoints,120746
+evenlode_rvd_metal1,wire_length_um,1.03433e+06
 evenlode_rvd_spares,bench_preview_pixels_per_cycle,3.959
 evenlode_rvd_spares,cell_area_um2,20811.3
 evenlode_rvd_spares,core_area_um2,70192.6
