@@ -405,8 +405,8 @@ the budgets. Rows M1 to M5 were serious, M6 to M8 minor.
        bench on 1.3
      - The twelve runs pass on the patched RTL (R15); the locked bench passed on 1.3 in R13
        (bench and gate simulation). On the 1.3 RTL the patched bench fails in eight runs on ID.
-       The gate-level runs of the patched bench on the ECO'd netlist are part of 1.3.1's whole
-       sign-off run.
+       The gate-level runs of the patched bench on the ECO'd netlists passed, 24 of 24, in 1.3.1's
+       sign-off runs R16 and R17, the DROPPED saturation test among them.
    * - M4
      - Routing a changed net whole would move its M5 and M6 shapes and break the held layers.
      - Every net keeps its wiring; a net is cut next to the pin on M4 or below and only the new
@@ -416,7 +416,12 @@ the budgets. Rows M1 to M5 were serious, M6 to M8 minor.
      - Passed. The stop fired once on the first patch, whose cut branch climbed to M5; the cut now
        leaves such a branch's upper part on its own net. The frozen check passed (12 of 12 items
        in a sign-off run with ``--only``, R15), and the masks that differ are M2, M3, M4, V1, V2
-       and V3. With one M5 shape added to a GDS, the mask list failed naming M5.
+       and V3. With one M5 shape added to a GDS, the mask list failed naming M5. The first whole
+       sign-off (R16) failed routing: vias of new branches partly over old vias on the pins they
+       joined, and two M4 stubs left as bare via landings where a cut stopped below M5. The
+       joined nets' old wiring is now held in the scratch database, a branch that still leaves
+       violations goes to the net's next pin, and a stopped cut keeps its M4 wire; R17 passed
+       routing and frozen (12 of 12) with 19 nets rerouted and the same six masks changed.
    * - M5
      - A later flow change would rebuild a different 1.3 DEF, and a 1.3.1 frozen table that starts
        from the rebuild would still pass.

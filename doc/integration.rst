@@ -7,7 +7,7 @@ shape on M8, M9, V7, V8, V9 or Pad.
 
 Every figure in these notes names the run that made it. Release 1.1 (commit b5169d1, runs R07
 and R08), release 1.2 (the 1.15 GHz grade, runs R09 to R12), release 1.3 (the tape-out base with
-spare cells, commit ba1e514, runs R13 and R14) and release 1.3.1 (its metal change, R15 on) are described in their
+spare cells, commit ba1e514, runs R13 and R14) and release 1.3.1 (its metal change, R15 to R18) are described in their
 own sections below; the rest of these notes holds for every release unless it says otherwise. Release 1.0 is commit 9d72ba3, whose
 sign-off under the release bars (run R06, from a clean checkout) passed. R06 built the same layout as
 R05 and gave the same figures. R05 is the layout of commit 151a724, built from a clean checkout, and
@@ -191,7 +191,7 @@ sign-off configuration ``signoff/evenlode_rvd_metal1.toml``, built by ``make met
 DROPPED and EMPTY stop at 0xFFFF and ID reads 0x52564402 (Evenlode-RVD interface specification,
 section Release 1.3.1). Firmware can tell the metal revision from the base by ID.
 
-* Masks: only M2, M3, M4, V1, V2 and V3 differ from release 1.3 (``make mask-diff``, R15); the
+* Masks: only M2, M3, M4, V1, V2 and V3 differ from release 1.3 (``make mask-diff``, R15 and R17); the
   base layers and M5 to M7 with V4 to V6 are unchanged, and the sign-off ``[frozen]`` table holds
   the cells, their places, fill, ports, pins, outline and tree to the 1.3 DEF.
 * Five spares and one spare tie took the new logic (``spare_c071_nand1``, ``spare_c072_aoi22``,
@@ -201,8 +201,11 @@ section Release 1.3.1). Firmware can tell the metal revision from the base by ID
   test patterns of 1.3 still shift; the changed logic is in the capture cones of the DROPPED and
   EMPTY clock gates and of ring-node data bits 0 and 1.
 * The paths through the changed logic keep +13.9 ps (EMPTY's clock-gate enable) and +71.1 ps
-  (DROPPED's) of setup at SS with the router's extraction (R15); sign-off figures of 1.3.1 are in
-  its run record.
+  (DROPPED's) of setup at SS with the router's extraction (R17's database). Sign-off (R17): setup
+  +18.0 ps at SS, hold +24.3, +13.9 and +7.7 ps at SS, TT and FF, shift +3.98 ns, static drop
+  2.61% (VDD) and 2.67% (VSS), 143.3 mW on the workload, port registers of ``clk`` within 12.5 ps
+  of the mean arrival of 338.9 ps at SS: the figures of release 1.3 but for sub-picosecond changes
+  at FF.
 * ``make handoff`` writes the views in ``build/metal1/layout/handoff``.
 
 Views

@@ -331,9 +331,9 @@ printed::
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS evenlode_rvd_metal1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-and wrote its 15 figures to ``runs/signoff.csv``. Setup +17.974 ps at SS (+162.1 ps TT, +226.1 ps
-FF), hold +24.3, +13.9 and +7.7 ps at SS, TT and FF, shift setup +3.98 ns at SS: all R13's, since
-the worst paths do not pass through the change. Static drop 2.61% on VDD and 2.67% (18.7 mV) on
+and wrote its 15 figures to ``runs/signoff.csv``. Setup +17.974 ps at SS and +162.05 ps at TT,
+hold +24.3, +13.9 and +7.7 ps at SS, TT and FF, and shift setup +3.98 ns at SS are R13's figures,
+since the worst paths do not pass through the change; setup at FF is +226.1 ps (R13: +226.6 ps). Static drop 2.61% on VDD and 2.67% (18.7 mV) on
 VSS, within the goal of R13's figure; power on the workload 143.3 mW (leakage 2.50 mW); 121,838
 placed cells and 20,811.3 um2, as R13; port registers of ``clk`` within 12.5 ps of the mean arrival
 (338.9 ps at SS); mutants 96.7% of all and 95% of control (survivors 16 and 102, as before);

@@ -151,3 +151,21 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0 on the new branches
      - 20,811
+   * - R16 release 1.3.1, record
+     - 8933fc7
+     - GDS, whole sign-off, FAIL (routing: 5 cut shorts, 2 M4 min-area)
+     - +18.0 (sign-off, SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 7
+     - 20,811
+   * - R17 release 1.3.1, second ECO, record
+     - 71e56db
+     - GDS, whole sign-off, PASS
+     - +18.0 (sign-off, SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0
+     - 20,811

@@ -41,9 +41,14 @@ Release 1.3.1 changes only metal: DROPPED and EMPTY stop at 0xFFFF and ID reads 
 test change `eco/metal1_tb.patch` on a copy of the bench, and the layout change the stage
 `flow/eco_metal.tcl` on the held 1.3 database, which only rewires: four pins cut, five spares and a
 spare tie taking the new logic, 13 nets routed on M2 to M4, and only the M2, M3, M4, V1, V2 and V3
-masks changed (R15, `make mask-diff`). Every own check of 1.3.1 passes, and a sign-off run limited
-to frozen, structure, placement and equiv passed; its whole sign-off run has not been made yet, so
-1.3.1 is not signed off.
+masks changed (`make mask-diff`). Its first recorded sign-off run (R16, on the ECO of commit
+8933fc7) failed routing: the new branches' vias met old vias of their own nets on the pins they
+joined, and two cuts left bare via landings on M4. The ECO stage of commit 71e56db routes a
+joining branch clear of its net's old wiring, tries the net's next pin where violations remain,
+and keeps the wire under a stopped cut. Its recorded sign-off run (R17, `--record`, on the layout
+of 71e56db) ended in SIGNOFF PASS with 29 checks passed, the frozen table holding the base layers
+and M5 to M7 with V4 to V6 to the 1.3 DEF, and 19 nets rerouted. Its run under the release bars from a clean checkout is open, and tag v1.3.1 is not set. The 1.3.1
+figures below are R17's; records are in `runs/r13_r16_release_1_3.rst`.
 
 Release 1.2 is commit 752e9ae (tag `v1.2`), a speed grade of release 1.1: the same function, built anew from synthesis
 to GDS for `clk` at 0.869 ns (1.15 GHz) at SS, as its own level `evenlode_rvd_1150`
@@ -84,30 +89,30 @@ which make applies to a copy under `build/eco1/src`, and release 1.3.1 only thro
 
 ## Targets and results
 
-| Target | Limit | Release 1.3.1 (R15, own checks) | Release 1.3 (R13) | Release 1.2 (R11) | Release 1.1 (R07) | Release 1.0 (R06) | Source |
+| Target | Limit | Release 1.3.1 (R17) | Release 1.3 (R13) | Release 1.2 (R11) | Release 1.1 (R07) | Release 1.0 (R06) | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns; 0.869 ns for 1.2 | not signed off; paths through the change +13.9 ps or more (router extraction) | +18.0 ps at 0.952 ns | setup slack +21.2 ps at 0.869 ns | +17.6 ps at 0.952 ns | +17.6 ps | sign-off slack |
-| Hold at SS, TT and FF | 0 ps | not signed off; paths through the change +25.6 ps or more at FF | +24.3, +13.9 and +7.7 ps | +20.6, +15.1 and +8.2 ps | +25.9, +13.7 and +7.4 ps | the same as 1.1 | sign-off slack |
-| Scan shift at 100 MHz | 10 ns | not signed off; chains of 1.3, shift simulation passes | +3.98 ns | setup slack +3.93 ns at SS | +3.94 ns | +4.04 ns | sign-off slack |
-| Stream and preview port budgets | 380 and 475 ps; 40% and 50% of the period for 1.2 | not signed off; ports unchanged | met | met (347.6 and 434.5 ps) | met | met | sign-off sdc, slack |
-| Static IR drop per rail | at most 3% (1.2: SRAM figures scaled by 1.15 / 1.05) | not signed off; grid unchanged | 2.61% (VDD), 2.67% (VSS) | 2.80% (VDD), 2.85% (VSS) | 2.59%, 2.62% | the same as 1.1 | sign-off ir |
-| Port registers against the mean clock arrival | within 30 ps | not signed off; tree unchanged | 12.5 ps (`clk`, mean 338.9 ps at SS) | 17.2 ps (`clk`, mean 319.5 ps at SS) | 15.7 ps (mean 358.3 ps) | 15.7 ps | sign-off clocks, own check |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns; 0.869 ns for 1.2 | +18.0 ps at 0.952 ns (paths through the change +13.9 ps or more with the router's extraction) | +18.0 ps at 0.952 ns | setup slack +21.2 ps at 0.869 ns | +17.6 ps at 0.952 ns | +17.6 ps | sign-off slack |
+| Hold at SS, TT and FF | 0 ps | +24.3, +13.9 and +7.7 ps | +24.3, +13.9 and +7.7 ps | +20.6, +15.1 and +8.2 ps | +25.9, +13.7 and +7.4 ps | the same as 1.1 | sign-off slack |
+| Scan shift at 100 MHz | 10 ns | +3.98 ns | +3.98 ns | setup slack +3.93 ns at SS | +3.94 ns | +4.04 ns | sign-off slack |
+| Stream and preview port budgets | 380 and 475 ps; 40% and 50% of the period for 1.2 | met | met | met (347.6 and 434.5 ps) | met | met | sign-off sdc, slack |
+| Static IR drop per rail | at most 3% (1.2: SRAM figures scaled by 1.15 / 1.05) | 2.61% (VDD), 2.67% (VSS) | 2.61% (VDD), 2.67% (VSS) | 2.80% (VDD), 2.85% (VSS) | 2.59%, 2.62% | the same as 1.1 | sign-off ir |
+| Port registers against the mean clock arrival | within 30 ps | 12.5 ps (`clk`, mean 338.9 ps at SS) | 12.5 ps (`clk`, mean 338.9 ps at SS) | 17.2 ps (`clk`, mean 319.5 ps at SS) | 15.7 ps (mean 358.3 ps) | 15.7 ps | sign-off clocks, own check |
 | SLVT share of cells | at most 32% | 7.5% | 7.5% | 11.1% | 5.5% | 5.5% | own check |
 | M6 and M7 strap track share | at most 30% each | 23.4% and 3.0% | 23.4% and 3.0% | 23.4% and 3.0% | 23.4% and 3.0% | the same | own check |
 | Supply feed points on their own straps | all | 79 of 79 | 79 of 79 on 1.1's points | 79 of 79 on 1.1's points | 79 of 79 | 79 of 79 | own check |
 | Shapes on M8, M9, V7, V8, V9 and Pad | 0 | 0 on each | 0 on each | 0 on each | 0 on each | 0 on each | own check on the GDS |
-| Preview throughput, sustained workload | at least 3.8 pixels per cycle | 3.959 on the RTL | 3.959 | 3.959 (4.56 Gpixel/s) | 3.959 (4.16 Gpixel/s) | 3.959 | sign-off bench |
+| Preview throughput, sustained workload | at least 3.8 pixels per cycle | 3.959 | 3.959 | 3.959 (4.56 Gpixel/s) | 3.959 (4.16 Gpixel/s) | 3.959 | sign-off bench |
 | All 18 SRAMs at full size | 21,471 um2 | the same | 21,471.5 um2 | 21,471.5 um2 | the same | the same | sign-off goals |
 | Die area and aspect | at most 74,000 um2, 1.52 to 1.68 | the same (1.3's outline) | 72,563.6 um2, 1.587 (1.1's outline) | 72,563.6 um2, 1.587 (1.1's outline) | the same | the same | sign-off goals, frozen |
 | Keep-out, 30 x 30 um at the south-east corner | empty on every layer | empty | empty | empty | empty | empty | own check |
-| DRC and LVS | no error beyond a stock block's | not run | pass | pass | pass | pass | sign-off drc, lvs |
-| Routing on M1 to M7 | no open, short or violation | 0 violations on the new branches; sign-off routing not yet run | pass, 0 router violations | pass, 0 router violations | pass | pass | sign-off routing |
-| Testbench | every run passes | twelve runs of the patched bench on the RTL | twelve runs and the gate-level runs | twelve runs and the gate-level runs | eleven; twelve in R08 | eleven | sign-off bench, gatesim |
+| DRC and LVS | no error beyond a stock block's | pass | pass | pass | pass | pass | sign-off drc, lvs |
+| Routing on M1 to M7 | no open, short or violation | pass, 0 violations, 0 opens, 0 shorts | pass, 0 router violations | pass, 0 router violations | pass | pass | sign-off routing |
+| Testbench | every run passes | twelve runs of the patched bench and its gate-level runs, with the DROPPED test; the EMPTY test on the RTL | twelve runs and the gate-level runs | twelve runs and the gate-level runs | eleven; twelve in R08 | eleven | sign-off bench, gatesim |
 | Four-state reset, routed netlist | no unknown control output | pass at pin skews -40, -10, 0, +10 ns | pass at the same skews | pass at pin skews -40, -10, 0, +10 ns | pass at the same skews | fails (listed) | own check |
-| Coverage | per the limits | not run | 99.6% of lines, 99.2% of branches | 99.6% of lines, 99.2% of branches | 99.6%, 99.0% | the same as 1.1 | sign-off coverage |
-| Mutants | per the limits | not run | 96.7% of all, 95% of control | 96.7% of all, 95% of control | 93.3%, 95%; 96.7% and 95% in R08 | 96.7%, 95% | sign-off mutants |
-| Power on the workload | reported | not run | 143.3 mW (leakage 2.50 mW) | 153.9 mW | 141.8 mW | 141.8 mW | sign-off power |
-| Cells | about 78,000 planned, corrected to about 103,000 | the same cells as 1.3 | 121,838 placed (2,520 spare), 102,953 synthesized | 118,166 placed, 103,748 synthesized | 118,004, 102,953 | 117,990, 102,967 | sign-off size, placement |
+| Coverage | per the limits | 99.6% of lines, 99.2% of branches | 99.6% of lines, 99.2% of branches | 99.6% of lines, 99.2% of branches | 99.6%, 99.0% | the same as 1.1 | sign-off coverage |
+| Mutants | per the limits | 96.7% of all, 95% of control | 96.7% of all, 95% of control | 96.7% of all, 95% of control | 93.3%, 95%; 96.7% and 95% in R08 | 96.7%, 95% | sign-off mutants |
+| Power on the workload | reported | 143.3 mW (leakage 2.50 mW) | 143.3 mW (leakage 2.50 mW) | 153.9 mW | 141.8 mW | 141.8 mW | sign-off power |
+| Cells | about 78,000 planned, corrected to about 103,000 | the same cells as 1.3: 121,838 placed, 20,811.3 um2 | 121,838 placed (2,520 spare), 102,953 synthesized | 118,166 placed, 103,748 synthesized | 118,004, 102,953 | 117,990, 102,967 | sign-off size, placement |
 | Spare cells | clusters of the plan, every flop within 15 um | 5 spares and 1 tie used, in 4 clusters | 180 clusters, 2,520 cells, 301.8 um2; reach at most 13.24 um, gap 18.7 um | none | none | none | own check |
 | Masks changed against release 1.3 | M1 to M4 and V1 to V3 only | M2, M3, M4, V1, V2, V3 | - | - | - | - | own check on the GDS, sign-off frozen |
 
@@ -115,7 +120,10 @@ The ECO's own targets, as goals of its sign-off configuration, all held in R07: 
 added (20), at most 10 removed (6), at most 2,000 nets rerouted (78), setup at SS and hold at FF no
 more than 5 ps worse than R06 (unchanged), and the IR drop at most R06's (2.62%). Its `[frozen]`
 table held ports, pins, pin order, outline, placement and clock tree to the 1.0 routed DEF, except
-for the six removed gates and the five added flops.
+for the six removed gates and the five added flops. The goals of release 1.3.1's configuration
+held in R17: at most 100 nets rerouted (19), setup at SS and hold at FF no more than 5 ps worse
+than R13 (unchanged), and the IR drop at most R13's (2.666%); its `[frozen]` table held the base
+layers, M5 to M7 and V4 to V6, ports, pins, pin order, outline and clock tree to the 1.3 DEF.
 
 ## Closed and open
 
@@ -136,19 +144,19 @@ the level rules shared with the speed grade, the spare-cell stage and grid, the 
 flops of the function on the chains with the spare flops as a class of their own, the own checks
 (`make spares-own-checks`), the review rows M1 to M8, and its sign-off (R13, R14). For release
 1.3.1: the specification, the RTL and test patches with the DROPPED and EMPTY saturation tests, the
-patch derivation onto spares, the metal-only ECO stage, the mask list (`make mask-diff`), and its
-own checks (`make metal1-own-checks`).
+patch derivation onto spares, the metal-only ECO stage, the mask list (`make mask-diff`), its
+own checks (`make metal1-own-checks`), and its recorded sign-off (R17).
 
 Open, and listed:
 
-- Release 1.3.1 has no whole sign-off run yet: drc, lvs, routing, timing, power, IR, gate-level
-  simulation (with the DROPPED test on the ECO'd netlist), coverage, mutants and its goals are
-  unjudged by the sign-off command. Its own checks and a sign-off run limited to frozen, structure,
-  placement and equiv passed (R15). Tag v1.3.1 is not set.
 - The EMPTY saturation test runs on the RTL only (review row M1); gate simulation, coverage and
   mutants never reach EMPTY's saturated state, which rests on equivalence.
-- Two cuts of 1.3.1 leave the upper part of the cut branch (from M5 up) on the old net as a stub,
-  so that no M5 to M7 shape changes; they add a little wire to those nets.
+- Two cuts of 1.3.1 leave the upper part of the cut branch (from M5 up, with the M4 wire under its
+  via) on the old net as a stub, so that no M5 to M7 shape changes; they add a little wire to those
+  nets.
+- The ECO stage judges a joined pin only by the router's violations in the scratch database; a
+  branch that routes clean there is not checked against the whole layout until sign-off's routing
+  check (26 minutes for routing and frozen alone).
 
 - The four-state reset simulation of the 1.0 routed netlist still fails (`tests/misses`); 1.1 fixes
   it. In 1.1 the handshake becomes known only after the ring side's own transfer when the ring reset
