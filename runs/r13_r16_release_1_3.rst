@@ -341,3 +341,392 @@ coverage 99.6% of lines and 99.2% of branches; gate simulation 24 of 24 with the
 the ECO'd netlists, the DROPPED saturation test among them. Routing: 0 of 126,753 signal nets open,
 0 shorts, 0 violations; goals: 19 nets rerouted (at most 100), setup and hold within 5 ps of R13,
 drop at most R13's.
+
+Every sign-off figure of R17 against R13 (1.3). The table was written by
+``python3 scripts/figure_table.py R13=<R13 report.json> R17=<R17 report.json>`` from the two
+runs' reports. The counts of added, removed, resized and moved cells and of rerouted nets compare
+each level with its own ``[frozen]`` base: the 1.1 DEF for R13, the 1.3 DEF for R17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R13 (PASS)
+     - R17 (PASS)
+     - Change
+   * - ``bench_preview_pixels_per_cycle``
+     - 3.959
+     - 3.959
+     - same
+   * - ``bench_min_preview_pixels_per_cycle``
+     - 3.959
+     - 3.959
+     - same
+   * - ``bench_max_preview_pixels_per_cycle``
+     - 3.959
+     - 3.959
+     - same
+   * - ``rtl_simulation_s``
+     - 22.369
+     - 23.428
+     - +1.059
+   * - ``lines_percent``
+     - 99.6307
+     - 99.6307
+     - same
+   * - ``branches_percent``
+     - 99.187
+     - 99.187
+     - same
+   * - ``mutants_percent``
+     - 96.6667
+     - 96.6667
+     - same
+   * - ``control_mutants_percent``
+     - 95
+     - 95
+     - same
+   * - ``synth_cells``
+     - 102,953
+     - 103,035
+     - +82
+   * - ``logic_cells``
+     - 102,930
+     - 103,012
+     - +82
+   * - ``registers``
+     - 27,471
+     - 27,471
+     - same
+   * - ``crossings``
+     - 1,126
+     - 1,126
+     - same
+   * - ``cells_added``
+     - 9,442
+     - 0
+     - -9442
+   * - ``cells_removed``
+     - 5,608
+     - 0
+     - -5608
+   * - ``cells_resized``
+     - 30,354
+     - 0
+     - -3.035e+04
+   * - ``cells_moved``
+     - 112,352
+     - 0
+     - -1.124e+05
+   * - ``nets_rerouted``
+     - 130,588
+     - 19
+     - -1.306e+05
+   * - ``die_area_um2``
+     - 72563.6
+     - 72563.6
+     - same
+   * - ``die_width_um``
+     - 339.336
+     - 339.336
+     - same
+   * - ``die_height_um``
+     - 213.84
+     - 213.84
+     - same
+   * - ``core_area_um2``
+     - 70192.6
+     - 70192.6
+     - same
+   * - ``core_width_um``
+     - 335.016
+     - 335.016
+     - same
+   * - ``core_height_um``
+     - 209.52
+     - 209.52
+     - same
+   * - ``placed_cells``
+     - 121,838
+     - 121,838
+     - same
+   * - ``cell_area_um2``
+     - 20811.3
+     - 20811.3
+     - same
+   * - ``macro_area_um2``
+     - 21471.5
+     - 21471.5
+     - same
+   * - ``utilisation_pct``
+     - 60.7257
+     - 60.7257
+     - same
+   * - ``wire_length_um``
+     - 1.03418e+06
+     - 1.03433e+06
+     - +149.1
+   * - ``vias``
+     - 1,380,716
+     - 1,380,770
+     - +54
+   * - ``wire_length_M1_um``
+     - 0
+     - 0
+     - same
+   * - ``wire_length_M2_um``
+     - 131179
+     - 131228
+     - +48.38
+   * - ``wire_length_M3_um``
+     - 250500
+     - 250573
+     - +72.46
+   * - ``wire_length_M4_um``
+     - 205965
+     - 205993
+     - +28.26
+   * - ``wire_length_M5_um``
+     - 192550
+     - 192550
+     - same
+   * - ``wire_length_M6_um``
+     - 164050
+     - 164050
+     - same
+   * - ``wire_length_M7_um``
+     - 89937.7
+     - 89937.7
+     - same
+   * - ``router_violations``
+     - 0
+     - 0
+     - same
+   * - ``power_mw``
+     - 143.302
+     - 143.302
+     - +3.311e-05
+   * - ``internal_power_mw``
+     - 70.7647
+     - 70.7647
+     - +2.848e-06
+   * - ``switching_power_mw``
+     - 17.5397
+     - 17.5397
+     - +3.013e-05
+   * - ``leakage_power_mw``
+     - 2.49797
+     - 2.49797
+     - +1.272e-07
+   * - ``clock_power_mw``
+     - 14.9699
+     - 14.9699
+     - +2.664e-05
+   * - ``sequential_power_mw``
+     - 14.4318
+     - 14.4318
+     - +2.091e-07
+   * - ``combinational_power_mw``
+     - 14.0373
+     - 14.0373
+     - +6.26e-06
+   * - ``macro_power_mw``
+     - 99.8634
+     - 99.8634
+     - same
+   * - ``pad_power_mw``
+     - 0
+     - 0
+     - same
+   * - ``workload_ns``
+     - 19243.3
+     - 19243.3
+     - same
+   * - ``workload_energy_nj``
+     - 2757.6
+     - 2757.6
+     - +0.0006371
+   * - ``ir_drop_pct``
+     - 2.66614
+     - 2.66614
+     - same
+   * - ``ir_drop_mv``
+     - 18.663
+     - 18.663
+     - same
+   * - ``drc_violations``
+     - 0
+     - 0
+     - same
+   * - ``drc_stock_markers``
+     - 123,701
+     - 123,701
+     - same
+   * - ``wire_capacitance_SS_pf``
+     - 167.017
+     - 167.036
+     - +0.01832
+   * - ``wire_capacitance_TT_pf``
+     - 167.017
+     - 167.036
+     - +0.01832
+   * - ``wire_capacitance_FF_pf``
+     - 167.017
+     - 167.036
+     - +0.01832
+   * - ``setup_slack_func_SS_ns``
+     - 0.017974
+     - 0.017974
+     - same
+   * - ``hold_slack_func_SS_ns``
+     - 0.024281
+     - 0.024281
+     - same
+   * - ``setup_slack_func_TT_ns``
+     - 0.162046
+     - 0.162046
+     - same
+   * - ``hold_slack_func_TT_ns``
+     - 0.013908
+     - 0.013908
+     - same
+   * - ``setup_slack_func_FF_ns``
+     - 0.226622
+     - 0.226121
+     - -0.000501
+   * - ``hold_slack_func_FF_ns``
+     - 0.007691
+     - 0.007691
+     - same
+   * - ``setup_slack_shift_SS_ns``
+     - 3.97788
+     - 3.97774
+     - -0.000141
+   * - ``hold_slack_shift_SS_ns``
+     - 0.024281
+     - 0.024281
+     - same
+   * - ``setup_slack_shift_TT_ns``
+     - 4.38233
+     - 4.38232
+     - -1.2e-05
+   * - ``hold_slack_shift_TT_ns``
+     - 0.013908
+     - 0.013908
+     - same
+   * - ``setup_slack_shift_FF_ns``
+     - 4.60971
+     - 4.6097
+     - -6e-06
+   * - ``hold_slack_shift_FF_ns``
+     - 0.007691
+     - 0.007691
+     - same
+   * - ``period_ns``
+     - 0.952
+     - 0.952
+     - same
+   * - ``period_clk_ns``
+     - 0.952
+     - 0.952
+     - same
+   * - ``period_ring_clk_ns``
+     - 10
+     - 10
+     - same
+   * - ``setup_slack_ns``
+     - 0.017974
+     - 0.017974
+     - same
+   * - ``hold_slack_ns``
+     - 0.007691
+     - 0.007691
+     - same
+   * - ``clock_arrival_clk_func_SS_ns``
+     - 0.338888
+     - 0.338888
+     - +9.061e-08
+   * - ``clock_arrival_ring_clk_func_SS_ns``
+     - 0.224878
+     - 0.224878
+     - +2.809e-07
+   * - ``clock_arrival_clk_func_TT_ns``
+     - 0.26119
+     - 0.26119
+     - +6.151e-08
+   * - ``clock_arrival_ring_clk_func_TT_ns``
+     - 0.173477
+     - 0.173478
+     - +2.064e-07
+   * - ``clock_arrival_clk_func_FF_ns``
+     - 0.217023
+     - 0.217023
+     - +4.702e-08
+   * - ``clock_arrival_ring_clk_func_FF_ns``
+     - 0.144829
+     - 0.144829
+     - +1.514e-07
+   * - ``clock_arrival_clk_shift_SS_ns``
+     - 0.338888
+     - 0.338888
+     - +9.061e-08
+   * - ``clock_arrival_ring_clk_shift_SS_ns``
+     - 0.224878
+     - 0.224878
+     - +2.809e-07
+   * - ``clock_arrival_clk_shift_TT_ns``
+     - 0.26119
+     - 0.26119
+     - +6.151e-08
+   * - ``clock_arrival_ring_clk_shift_TT_ns``
+     - 0.173477
+     - 0.173478
+     - +2.064e-07
+   * - ``clock_arrival_clk_shift_FF_ns``
+     - 0.217023
+     - 0.217023
+     - +4.702e-08
+   * - ``clock_arrival_ring_clk_shift_FF_ns``
+     - 0.144829
+     - 0.144829
+     - +1.514e-07
+   * - ``clock_latency_ns``
+     - 0.338888
+     - 0.338888
+     - +9.061e-08
+   * - ``clock_skew_ns``
+     - 0.031405
+     - 0.031405
+     - same
+   * - ``port_skew_ns``
+     - 0.0124531
+     - 0.0124532
+     - +9.061e-08
+   * - ``clock_slew_ps``
+     - 31.63
+     - 31.63
+     - same
+   * - ``timed_endpoints``
+     - 120,746
+     - 120,746
+     - same
+   * - ``exceptions``
+     - 18
+     - 18
+     - same
+   * - ``excepted_endpoints``
+     - 4,516
+     - 4,516
+     - same
+   * - ``max_delays_ns``
+     - 10.952
+     - 10.952
+     - same
+   * - ``all_levels_cells``
+     - 102,930
+     - 103,012
+     - +82
+   * - ``die_aspect``
+     - 1.58687
+     - 1.58687
+     - same
