@@ -4,7 +4,9 @@
 
 NETLIST ?= $(SYNTH_DIR)/evenlode_rvd.v
 EQ_NAME ?= $(basename $(notdir $(NETLIST)))
-EQ_DIR = $(realpath build)/eqcheck/$(EQ_NAME)
+# the folder of the equivalence jobs; a job NAME passes when $(EQ_ROOT)/NAME/pass exists
+EQ_ROOT = $(realpath build)/eqcheck
+EQ_DIR = $(EQ_ROOT)/$(EQ_NAME)
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
           $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
           $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
