@@ -136,7 +136,7 @@ ECO1_SUB = $(MAKE) --no-print-directory $(ECO1_VARS) $(ECO1_KEEP)
 eco1-own-checks:
 	rm -f $(addprefix $(ECO1_LAYOUT)/,check_removed_layers.ok check_strap_share.ok check_keepout.ok check_clock.ok) \
 	  $(ECO1_DIR)/scan/shift_6_final.pass $(ECO1_DIR)/scan/reset_x_rtl.pass $(ECO1_DIR)/scan/reset_x_6_final.pass \
-	  $(realpath build)/eqcheck/eco1_6_final/pass
+	  $(EQ_ROOT)/eco1_6_final/pass
 	$(CHECK) seven-layer tclsh scripts/check_seven_layer.tcl $(KIT) $(TECH_DIR)
 	$(CHECK) eco1-slack python3 scripts/check_slack.py $(ECO1_FIGURES) 6_final 6_eco_before
 	$(CHECK) eco1-check-vt $(ECO1_SUB) check-vt VT_NETLIST=$(ECO1_NETLIST)

@@ -119,7 +119,7 @@ metal1-reset-x-netlist:
 metal1-own-checks: metal1-gds metal1-netlist metal1-used
 	rm -f $(addprefix $(METAL1_LAYOUT)/,$(addsuffix .ok,$(METAL1_CHECKS))) $(METAL1_LAYOUT)/reports/mask_diff.ok \
 	  $(METAL1_DIR)/scan/shift_6_final.pass $(METAL1_DIR)/scan/reset_x_6_final.pass \
-	  $(realpath build)/eqcheck/metal1_6_final/pass
+	  $(EQ_ROOT)/metal1_6_final/pass
 	$(CHECK) seven-layer tclsh scripts/check_seven_layer.tcl $(KIT) $(TECH_DIR)
 	$(CHECK) metal1-slack python3 scripts/check_slack.py $(METAL1_FIGURES) 6_final
 	$(CHECK) metal1-check-vt $(METAL1_SUB) check-vt VT_NETLIST=$(METAL1_NETLIST)

@@ -62,7 +62,7 @@ $(1)-reset-x-netlist:
 
 $(1)-own-checks: $(1)-gds $(1)-netlist
 	rm -f $$(addprefix $$($(2)_LAYOUT)/,$$(addsuffix .ok,$$($(2)_CHECKS))) $$($(2)_DIR)/scan/shift_6_final.pass \
-	  $$($(2)_DIR)/scan/reset_x_6_final.pass $$(realpath build)/eqcheck/$(1)_6_final/pass
+	  $$($(2)_DIR)/scan/reset_x_6_final.pass $$(EQ_ROOT)/$(1)_6_final/pass
 	$$(CHECK) seven-layer tclsh scripts/check_seven_layer.tcl $$(KIT) $$(TECH_DIR)
 	$$(CHECK) $(1)-slack python3 scripts/check_slack.py $$($(2)_FIGURES) 6_final 6_eco_before
 	$$(CHECK) $(1)-check-vt $$($(2)_SUB) check-vt VT_NETLIST=$$($(2)_NETLIST)
