@@ -177,8 +177,7 @@ removed layers (``pass  no shape on M8, M9, V7, V8, V9, Pad``), strap shares
 clock and port registers, scan shift through all 16 chains with the 1.0 chain table, the
 four-state reset simulation on the patched RTL and on the ECO's routed netlist at ring pin skews of
 -40, -10, 0 and +10 ns (``clk outputs unknown in 0 of 2000 cycles``), and equivalence of the
-routed scan netlist with the patched RTL (``eqcheck: PASS ... equals the RTL at 2923 compare
-points in 74 s``). At +30 ns the routed netlist shows unknown outputs for 66 of 2,000 ``clk``
+routed scan netlist with the patched RTL (equal at 2,923 compare points, in 74 s). At +30 ns the routed netlist shows unknown outputs for 66 of 2,000 ``clk``
 cycles before the ring side's own transfer clears them, which the specification states; that
 skew is not among the checked runs. The four-state run of the 1.0 netlist still fails as listed in
 ``tests/misses`` (1,993 of 2,000 cycles). The floorplan check was not run again: the outline and
