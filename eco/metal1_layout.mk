@@ -183,3 +183,24 @@ metal1-changed-paths: metal1-layout
 	  SLACK_REPORT=$(METAL1_LAYOUT)/reports/changed_paths_base.txt
 	@SLACK_THROUGH='$(METAL1_CUT_PINS)' $(METAL1_SUB) slack-groups \
 	  SLACK_REPORT=$(METAL1_LAYOUT)/reports/changed_paths.txt
+
+# picture of the change for the documents: the spares it takes and the nets it routes
+.PHONY: metal1-picture metal1-picture-run
+
+metal1-picture: metal1-used
+	@$(METAL1_SUB) metal1-picture-run PICTURE_DIR=$(METAL1_DIR)/pictures
+	@mkdir -p doc
+	@cp $(METAL1_DIR)/pictures/metal1.png doc/metal1_change.png
+	@echo "wrote doc/metal1_change.png"
+
+metal1-picture-run:
+	@$(if $(OPENROAD_GUI),,$(error OPENROAD_GUI is not set: tools/tools.mk names the open layout viewer))
+	@mkdir -p $(PICTURE_DIR)/logs
+	@rm -f $(PICTURE_DIR)/metal1.png
+	@$(LAYOUT_ENV) METAL_USED=$(abspath $(METAL1_USED)) METAL_CHANGES=$(abspath $(METAL1_LAYOUT))/reports/metal1_changes.tsv \
+	  PICTURE_DIR=$(abspath $(PICTURE_DIR)) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_MARGIN=8 QT_QPA_PLATFORM=offscreen \
+	  timeout 900 $(filter-out -exit,$(OPENROAD_GUI)) scripts/picture_metal.tcl < /dev/null \
+	  > $(PICTURE_DIR)/logs/picture_metal.log 2>&1 || { tail -20 $(PICTURE_DIR)/logs/picture_metal.log; exit 1; }
+	@test -s $(PICTURE_DIR)/metal1.png || { tail -20 $(PICTURE_DIR)/logs/picture_metal.log; echo "metal1: no picture"; exit 1; }
+	@grep '^wrote' $(PICTURE_DIR)/logs/picture_metal.log
+	@$(PICTURE_CONVERT) $(PICTURE_DIR)/metal1.png -colors 64 PNG8:$(PICTURE_DIR)/metal1.png

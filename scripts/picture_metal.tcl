@@ -1,0 +1,90 @@
+# Picture of a metal-only change: the spares that it takes and the nets that it routes,
+# highlighted in a window around them, with the other wiring hidden.
+source [file join [file dirname [file normalize [info script]]] .. flow util.tcl]
+
+proc read_names {path column} {
+  set names {}
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    set fields [split $line "\t"]
+    if {[llength $fields] > $column && [lindex $fields $column] ne ""} {
+      lappend names [lindex $fields $column]
+    }
+  }
+  close $stream
+  return $names
+}
+
+# the viewer stays open after an error, so every error ends the run here
+if {[catch {
+  read_lef $::env(TECH_LEF)
+  foreach flavor $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  read_def $results/6_final.def
+  set block [ord::get_db_block]
+
+  set bounds {}
+  proc grow {box} {
+    upvar bounds bounds
+    if {$bounds eq ""} {
+      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $bounds x0 y0 x1 y1
+      set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+  set spares [read_names $::env(METAL_USED) 0]
+  set cells {}
+  set places {}
+  foreach name $spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no cell $name in $results/6_final.def"
+    }
+    select -type Inst -name $name -highlight 0
+    grow [$inst getBBox]
+    regexp {^spare_(c[0-9]+)_(.*)$} $name -> cluster cell
+    dict lappend cells $cluster $cell
+    dict set places $cluster [$inst getBBox]
+  }
+  # one label a cluster, naming the cells that the change takes there
+  dict for {cluster taken} $cells {
+    set box [dict get $places $cluster]
+    gui::add_label [um [$box xMax]] [expr {[um [$box yMax]] + 1.5}] "$cluster: [join $taken {, }]" center white 12
+  }
+  # the nets that gain new wiring: new nets and those that a branch joins
+  set nets {}
+  foreach line [split [read [set stream [open $::env(METAL_CHANGES)]]] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] in {new join}} {
+      lappend nets [lindex $fields 1]
+    }
+  }
+  close $stream
+  set nets [lsort -unique $nets]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name in $results/6_final.def"
+    }
+    select -type Net -name $name -highlight 1
+  }
+  set margin [dbu $::env(PICTURE_MARGIN)]
+  lassign $bounds x0 y0 x1 y1
+  set area [list [um [expr {$x0 - $margin}]] [um [expr {$y0 - $margin}]] [um [expr {$x1 + $margin}]] \
+    [um [expr {$y1 + $margin}]]]
+  set quiet [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Reset false} \
+    -display_option {{Instances/Physical/Fill cell} false}]
+  save_image -area $area -width $::env(PICTURE_WIDTH) {*}$quiet $::env(PICTURE_DIR)/metal1.png
+  puts "wrote $::env(PICTURE_DIR)/metal1.png of [llength $spares] spares and [llength $nets] nets in $area"
+} message]} {
+  puts stderr $message
+  exit 1
+}
+exit
