@@ -208,7 +208,7 @@ section Release 1.3.1). Firmware can tell the metal revision from the base by ID
   at FF.
 * ``make handoff`` writes the views in ``build/metal1/layout/handoff`` (13 views from R17's
   database, with the spare-cell map marking the six spare cells taken as ``:used``).
-* ``doc/metal1_change.png`` (``make metal1-picture``) shows the spares taken, labelled by cluster,
+* ``doc/metal1_change.png`` (``make metal1-picture-change``) shows the spares taken, labelled by cluster,
   and the 13 routed nets, highlighted, in a window of 36 x 107 um at the die's west edge.
 
 Views

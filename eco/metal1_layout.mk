@@ -185,9 +185,9 @@ metal1-changed-paths: metal1-layout
 	  SLACK_REPORT=$(METAL1_LAYOUT)/reports/changed_paths.txt
 
 # picture of the change for the documents: the spares it takes and the nets it routes
-.PHONY: metal1-picture metal1-picture-run
+.PHONY: metal1-picture-change metal1-picture-run
 
-metal1-picture: metal1-used
+metal1-picture-change: metal1-used
 	@$(METAL1_SUB) metal1-picture-run PICTURE_DIR=$(METAL1_DIR)/pictures
 	@mkdir -p doc
 	@cp $(METAL1_DIR)/pictures/metal1.png doc/metal1_change.png

@@ -69,7 +69,7 @@ $(LAYOUT_DIR)/check_floorplan.ok: $(LAYOUT_DIR)/check_floorplan.inputs
 	  status=$$?; cat $(LAYOUT_DIR)/reports/check_floorplan.txt; exit $$status
 	@touch $@
 
-$(eval $(call layout_inputs,picture,scripts/picture.tcl flow/util.tcl flow/$(LAYOUT_DESIGN)/setup.tcl $(LAYOUT_DIR)/3_groute.def))
+$(eval $(call layout_inputs,picture,scripts/picture.tcl scripts/picture_util.tcl flow/util.tcl flow/$(LAYOUT_DESIGN)/setup.tcl $(LAYOUT_DIR)/3_groute.def))
 $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/congestion.png &: $(LAYOUT_DIR)/picture.inputs
 	@$(if $(OPENROAD),,$(error OPENROAD is not set: tools/tools.mk names the open layout tool))
 	@echo "layout: pictures"
@@ -90,7 +90,7 @@ $(PICTURE_DIR)/units.png: $(PICTURE_DIR)/picture_units.inputs
 # The viewer saves no image when -exit runs the script before its window opens, so the script
 # exits by itself. The time limit ends a viewer that waits all the same. Dense routing makes a
 # large PNG, so the picture is cut down to 64 colours.
-$(eval $(call layout_inputs,picture_final,scripts/picture_final.tcl flow/util.tcl flow/$(LAYOUT_DESIGN)/setup.tcl \
+$(eval $(call layout_inputs,picture_final,scripts/picture_final.tcl scripts/picture_util.tcl flow/util.tcl flow/$(LAYOUT_DESIGN)/setup.tcl \
   $(LAYOUT_TECH_LEF) $(LAYOUT_DIR)/6_final.def,$(PICTURE_DIR)))
 $(PICTURE_DIR)/final.png: $(PICTURE_DIR)/picture_final.inputs
 	@$(if $(OPENROAD_GUI),,$(error OPENROAD_GUI is not set: tools/tools.mk names the open layout viewer))

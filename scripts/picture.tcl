@@ -1,13 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] .. flow util.tcl]
+source [file join [file dirname [file normalize [info script]]] picture_util.tcl]
 
-read_lef $::env(TECH_LEF)
-foreach flavor $vt_flavors {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
-}
-read_def $results/3_groute.def
+picture_read_layout $results/3_groute.def
 
 # layout, fine enough that the cells show
 set quiet [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]

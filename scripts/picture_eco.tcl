@@ -1,17 +1,10 @@
 source [file join [file dirname [file normalize [info script]]] .. flow util.tcl]
+source [file join [file dirname [file normalize [info script]]] picture_util.tcl]
 source $::env(ECO_PATCH)
 
 # the viewer stays open after an error, so every error ends the run here
 if {[catch {
-  read_lef $::env(TECH_LEF)
-  foreach flavor $vt_flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  }
-  foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
-  }
-  read_def $results/6_final.def
-  set block [ord::get_db_block]
+  set block [picture_read_layout $results/6_final.def]
 
   # the patch's cells, highlighted, in a window around them
   set margin [dbu $::env(PICTURE_MARGIN)]
@@ -40,9 +33,7 @@ if {[catch {
   set area [list [um [expr {$x0 - $margin}]] [um [expr {$y0 - $margin}]] [um [expr {$x1 + $margin}]] \
     [um [expr {$y1 + $margin}]]]
   # cells only, so that the highlighted patch stands out
-  set quiet [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Reset false} \
-    -display_option {{Instances/Physical/Fill cell} false}]
+  set quiet [picture_cells_only]
   save_image -area $area -width $::env(PICTURE_WIDTH) {*}$quiet $::env(PICTURE_DIR)/eco.png
   puts "wrote $::env(PICTURE_DIR)/eco.png of [llength $eco_instances] cells in $area"
 } message]} {

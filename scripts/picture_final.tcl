@@ -1,16 +1,9 @@
 source [file join [file dirname [file normalize [info script]]] .. flow util.tcl]
+source [file join [file dirname [file normalize [info script]]] picture_util.tcl]
 
 # the viewer stays open after an error, so every error ends the run here
 if {[catch {
-  read_lef $::env(TECH_LEF)
-  foreach flavor $vt_flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  }
-  foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
-  }
-  read_def $results/6_final.def
-  set block [ord::get_db_block]
+  set block [picture_read_layout $results/6_final.def]
 
   # macros by role, as in the floorplan
   proc role {inst} {

@@ -1,6 +1,7 @@
 # Picture of a metal-only change: the spares that it takes and the nets that it routes,
 # highlighted in a window around them, with the other wiring hidden.
 source [file join [file dirname [file normalize [info script]]] .. flow util.tcl]
+source [file join [file dirname [file normalize [info script]]] picture_util.tcl]
 
 proc read_names {path column} {
   set names {}
@@ -17,15 +18,7 @@ proc read_names {path column} {
 
 # the viewer stays open after an error, so every error ends the run here
 if {[catch {
-  read_lef $::env(TECH_LEF)
-  foreach flavor $vt_flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  }
-  foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
-  }
-  read_def $results/6_final.def
-  set block [ord::get_db_block]
+  set block [picture_read_layout $results/6_final.def]
 
   set bounds {}
   proc grow {box} {
@@ -78,9 +71,7 @@ if {[catch {
   lassign $bounds x0 y0 x1 y1
   set area [list [um [expr {$x0 - $margin}]] [um [expr {$y0 - $margin}]] [um [expr {$x1 + $margin}]] \
     [um [expr {$y1 + $margin}]]]
-  set quiet [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Reset false} \
-    -display_option {{Instances/Physical/Fill cell} false}]
+  set quiet [picture_cells_only]
   save_image -area $area -width $::env(PICTURE_WIDTH) {*}$quiet $::env(PICTURE_DIR)/metal1.png
   puts "wrote $::env(PICTURE_DIR)/metal1.png of [llength $spares] spares and [llength $nets] nets in $area"
 } message]} {

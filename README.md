@@ -20,7 +20,7 @@ The routed 1.15 GHz grade is in `doc/layout_1150.png` (`make g1150-picture`) and
 map in `doc/ir_1150.png` (`make g1150-picture-ir`). The placed units of release 1.3 with its 180
 spare clusters in black are in `doc/units_spares.png` (`make spares-picture-units`), and the
 1.3.1 change, its spares labelled and its 13 routed nets highlighted in the north-west of the die,
-in `doc/metal1_change.png` (`make metal1-picture`).
+in `doc/metal1_change.png` (`make metal1-picture-change`).
 
 ## Status
 
@@ -200,7 +200,7 @@ The project needs the ASAP7 kit and the flow scripts in `$FLOW_HOME`, the tools 
 | `make g1150-final`, `make g1150-gds`, `make g1150-own-checks` | Release 1.2: the grade's layout in `build/1150`, its GDS and its own checks |
 | `make spares-final`, `make spares-gds`, `make spares-own-checks`, `make spares-signoff-run` | Release 1.3: the base with spare cells in `build/spares`, its GDS, own checks and whole sign-off |
 | `make metal1-layout`, `make metal1-gds`, `make metal1-own-checks`, `make metal1-signoff-run` | Release 1.3.1: the patch onto spares and the metal-only ECO stage on the held 1.3 database, its GDS, own checks and whole sign-off |
-| `make metal1-bench`, `make metal1-empty-saturation`, `make metal1-changed-paths`, `make mask-diff`, `make metal1-picture` | The patched bench, the EMPTY saturation test (about 11 minutes), the slack of the paths through the cut pins on 1.3 and 1.3.1, the masks that differ, the picture of the change |
+| `make metal1-bench`, `make metal1-empty-saturation`, `make metal1-changed-paths`, `make mask-diff`, `make metal1-picture-change` | The patched bench, the EMPTY saturation test (about 11 minutes), the slack of the paths through the cut pins on 1.3 and 1.3.1, the masks that differ, the picture of the change |
 | `make slack-groups`, `make g1150-picture-ir` | Worst slack by group of the grade's budget on a routed database; the drop map of a sign-off run |
 | `make formal-mutants` | The unit-level proofs about the surviving mutants |
 | `make handoff` | The hand-off views of every release |
