@@ -7,7 +7,6 @@ if {[catch {
   set block [picture_read_layout $results/6_final.def]
 
   # the patch's cells, highlighted, in a window around them
-  set margin [dbu $::env(PICTURE_MARGIN)]
   set bounds {}
   foreach entry $eco_instances {
     set inst [$block findInst [lindex $entry 0]]
@@ -15,23 +14,14 @@ if {[catch {
       error "no cell [lindex $entry 0] in $results/6_final.def"
     }
     select -type Inst -name [$inst getName] -highlight 0
-    set box [$inst getBBox]
-    if {$bounds eq ""} {
-      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $bounds x0 y0 x1 y1
-      set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
+    set bounds [picture_grow $bounds [$inst getBBox]]
   }
   # each group is named after the register that it feeds
   foreach register [lsort -unique [dict values $eco_anchors]] {
     set box [[$block findInst $register] getBBox]
     gui::add_label [um [$box xMax]] [um [$box yMax]] [regsub {\$.*} $register {}] center white 14
   }
-  lassign $bounds x0 y0 x1 y1
-  set area [list [um [expr {$x0 - $margin}]] [um [expr {$y0 - $margin}]] [um [expr {$x1 + $margin}]] \
-    [um [expr {$y1 + $margin}]]]
+  set area [picture_area $bounds]
   # cells only, so that the highlighted patch stands out
   set quiet [picture_cells_only]
   save_image -area $area -width $::env(PICTURE_WIDTH) {*}$quiet $::env(PICTURE_DIR)/eco.png

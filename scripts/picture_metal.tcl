@@ -21,16 +21,6 @@ if {[catch {
   set block [picture_read_layout $results/6_final.def]
 
   set bounds {}
-  proc grow {box} {
-    upvar bounds bounds
-    if {$bounds eq ""} {
-      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $bounds x0 y0 x1 y1
-      set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
-  }
   set spares [read_names $::env(METAL_USED) 0]
   set cells {}
   set places {}
@@ -40,7 +30,7 @@ if {[catch {
       error "no cell $name in $results/6_final.def"
     }
     select -type Inst -name $name -highlight 0
-    grow [$inst getBBox]
+    set bounds [picture_grow $bounds [$inst getBBox]]
     regexp {^spare_(c[0-9]+)_(.*)$} $name -> cluster cell
     dict lappend cells $cluster $cell
     dict set places $cluster [$inst getBBox]
@@ -67,10 +57,7 @@ if {[catch {
     }
     select -type Net -name $name -highlight 1
   }
-  set margin [dbu $::env(PICTURE_MARGIN)]
-  lassign $bounds x0 y0 x1 y1
-  set area [list [um [expr {$x0 - $margin}]] [um [expr {$y0 - $margin}]] [um [expr {$x1 + $margin}]] \
-    [um [expr {$y1 + $margin}]]]
+  set area [picture_area $bounds]
   set quiet [picture_cells_only]
   save_image -area $area -width $::env(PICTURE_WIDTH) {*}$quiet $::env(PICTURE_DIR)/metal1.png
   puts "wrote $::env(PICTURE_DIR)/metal1.png of [llength $spares] spares and [llength $nets] nets in $area"

@@ -19,3 +19,21 @@ proc picture_cells_only {} {
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Reset false} \
     -display_option {{Instances/Physical/Fill cell} false}]
 }
+
+# bounds {x0 y0 x1 y1} in database units, grown to hold a box
+proc picture_grow {bounds box} {
+  if {$bounds eq ""} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $bounds x0 y0 x1 y1
+  return [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+
+# the window in microns around bounds, with the margin of PICTURE_MARGIN
+proc picture_area {bounds} {
+  set margin [dbu $::env(PICTURE_MARGIN)]
+  lassign $bounds x0 y0 x1 y1
+  return [list [um [expr {$x0 - $margin}]] [um [expr {$y0 - $margin}]] [um [expr {$x1 + $margin}]] \
+    [um [expr {$y1 + $margin}]]]
+}
