@@ -430,7 +430,8 @@ the budgets. Rows M1 to M5 were serious, M6 to M8 minor.
      - The release-hash check in ``make signoff`` and in ``make metal1-layout``
      - Passed. The hash of R13's DEF is in ``runs/release_defs.sha256``; ``make metal1-layout``
        checks the base against it before every ECO, also in CI, and the release run of 1.3 (R14)
-       rebuilds the four release DEFs from a clean checkout and holds them to their hashes.
+       rebuilds the four release DEFs from a clean checkout and holds them to their hashes, as
+       does the release run of 1.3.1 (R18), whose ECO stage started from the held 1.3 DEF.
    * - M6
      - With M5 to M7 held, an x1 or x2 spare drives a few tens of microns, not hundreds.
      - The plan says so, and the reach figure carries it.

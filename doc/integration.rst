@@ -205,7 +205,8 @@ section Release 1.3.1). Firmware can tell the metal revision from the base by ID
   +18.0 ps at SS, hold +24.3, +13.9 and +7.7 ps at SS, TT and FF, shift +3.98 ns, static drop
   2.61% (VDD) and 2.67% (VSS), 143.3 mW on the workload, port registers of ``clk`` within 12.5 ps
   of the mean arrival of 338.9 ps at SS: the figures of release 1.3 but for sub-picosecond changes
-  at FF.
+  at FF. The run under the release bars (R18, commit 88df48c, tag ``v1.3.1``) passed with the
+  same figures.
 * ``make handoff`` writes the views in ``build/metal1/layout/handoff`` (13 views from R17's
   database, with the spare-cell map marking the six spare cells taken as ``:used``).
 * ``doc/metal1_change.png`` (``make metal1-picture-change``) shows the spares taken, labelled by cluster,

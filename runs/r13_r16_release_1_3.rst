@@ -331,7 +331,10 @@ printed::
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS evenlode_rvd_metal1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-and wrote its 15 figures to ``runs/signoff.csv``. Setup +17.974 ps at SS and +162.05 ps at TT,
+and wrote its 15 figures to ``runs/signoff.csv``. Beside it, ``make tech`` and ``make ci-metal1``
+in a clean clone of 71e56db with an empty ``HOME`` passed in 40 minutes: the 1.0, 1.1 and 1.3
+layouts, the ECO stage with its second routing attempt, the slack gate, the spare check,
+equivalence and the DROPPED test on the patched RTL. Setup +17.974 ps at SS and +162.05 ps at TT,
 hold +24.3, +13.9 and +7.7 ps at SS, TT and FF, and shift setup +3.98 ns at SS are R13's figures,
 since the worst paths do not pass through the change; setup at FF is +226.1 ps (R13: +226.6 ps). Static drop 2.61% on VDD and 2.67% (18.7 mV) on
 VSS, within the goal of R13's figure; power on the workload 143.3 mW (leakage 2.50 mW); 121,838
@@ -730,3 +733,35 @@ each level with its own ``[frozen]`` base: the 1.1 DEF for R13, the 1.3 DEF for 
      - 1.58687
      - 1.58687
      - same
+
+R18 Release 1.3.1, release
+--------------------------
+
+R18 is the run under the release bars of commit 88df48c, which holds R17's rows in
+``runs/signoff.csv``::
+
+   make signoff-1.3.1 SIGNOFF_FLAGS=--release
+
+A clean clone of 71e56db beside the lock, with an empty ``HOME``, a bare environment and an empty
+build folder, built 1.0, 1.1, 1.2 and 1.3 from nothing (``make release-databases``, 18
+minutes; a first try stopped when the machine's disk filled, and was started again on an emptied
+build folder) and ran ``make metal1-own-checks``, all passing. The clone was then fast-forwarded to
+88df48c, which adds R17's record rows and documents and changes no flow input, and the target was
+run on the same build folder, with nothing else running on the machine. There the four release
+DEFs matched their hashes (1.0 R06, 1.1 R07, 1.2 R11, 1.3 R13), the ECO stage gave the DEF of R17
+(SHA-256 ``83e9e5dd5819e0bd…``, the same joins, with ``_1682_`` again moved from
+``u_dispatch._1770_/A3`` to ``_2415_/Y`` after the first routing attempt), the 14 own checks of
+1.3.1 passed again, the EMPTY saturation test passed on the patched RTL in 716 s (16,811,520 output
+beats checked), and the sign-off run ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       12 of 12 items passed, 780 s
+   PASS  gatesim      24 of 24 items passed, 4196 s
+   PASS  ir           2 of 2 items passed, 4648 s
+   PASS  routing      6 of 6 items passed, 5744 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS evenlode_rvd_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The target took 118 minutes (peak 31.3 GB in use). Every figure of its report equals R17's but the
+simulator's own run time. Release 1.3.1 is commit 88df48c (tag ``v1.3.1``).

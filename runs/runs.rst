@@ -169,3 +169,12 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,811
+   * - R18 release 1.3.1, release
+     - 88df48c
+     - GDS, release sign-off, PASS
+     - +18.0 (sign-off, SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0
+     - 20,811

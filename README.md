@@ -49,8 +49,11 @@ joined, and two cuts left bare via landings on M4. The ECO stage of commit 71e56
 joining branch clear of its net's old wiring, tries the net's next pin where violations remain,
 and keeps the wire under a stopped cut. Its recorded sign-off run (R17, `--record`, on the layout
 of 71e56db) ended in SIGNOFF PASS with 29 checks passed, the frozen table holding the base layers
-and M5 to M7 with V4 to V6 to the 1.3 DEF, and 19 nets rerouted. Its run under the release bars from a clean checkout is open, and tag v1.3.1 is not set. The 1.3.1
-figures below are R17's; records are in `runs/r13_r16_release_1_3.rst`.
+and M5 to M7 with V4 to V6 to the 1.3 DEF, and 19 nets rerouted. The run under the release bars
+from a clean checkout of commit 88df48c (R18) also ended in SIGNOFF PASS, with 30 checks passed
+and none open; the ECO stage rebuilt R17's DEF, and every figure equals R17's. Release 1.3.1 is
+commit 88df48c (tag `v1.3.1`). The 1.3.1 figures below are R17's; records are in
+`runs/r13_r16_release_1_3.rst`.
 
 Release 1.2 is commit 752e9ae (tag `v1.2`), a speed grade of release 1.1: the same function, built anew from synthesis
 to GDS for `clk` at 0.869 ns (1.15 GHz) at SS, as its own level `evenlode_rvd_1150`
@@ -147,7 +150,7 @@ flops of the function on the chains with the spare flops as a class of their own
 (`make spares-own-checks`), the review rows M1 to M8, and its sign-off (R13, R14). For release
 1.3.1: the specification, the RTL and test patches with the DROPPED and EMPTY saturation tests, the
 patch derivation onto spares, the metal-only ECO stage, the mask list (`make mask-diff`), its
-own checks (`make metal1-own-checks`), and its recorded sign-off (R17).
+own checks (`make metal1-own-checks`), and its sign-off (R17, R18).
 
 Open, and listed:
 
