@@ -165,7 +165,9 @@ sign-off, floorplan, spare-grid, scan-shift, feed-point and equivalence checks, 
 stage on the rebuilt base (whose DEF matched R13's hash) with its equivalence, spare check and the
 DROPPED test on the patched RTL, beside the other levels. With the 1.3.1 synthesis moved beside the
 other layouts, the full CI passed again in a clean clone of 23dd61a with an empty ``HOME`` in 30.9
-minutes (23 own checks and the early sign-off runs).
+minutes (23 own checks and the early sign-off runs). With the second ECO stage of 1.3.1 (routing
+retry included) and the shared picture code, the full CI passed in a clean clone of e1fb800 with an
+empty ``HOME`` in 35.8 minutes, after R18 and with nothing else running.
 
 R15 Release 1.3.1, the metal change
 -----------------------------------
