@@ -94,6 +94,7 @@ release-databases: tech
 	$(MAKE) eco1-gds eco1-netlist
 	$(MAKE) g1150-gds g1150-netlist
 	$(MAKE) spares-gds spares-netlist
+	$(MAKE) metal1-gds metal1-netlist
 	sha256sum -c runs/release_defs.sha256
 
 signoff-1.0: release-databases
