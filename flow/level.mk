@@ -1,5 +1,5 @@
-# Rules of a level that is built anew from synthesis to GDS from the patched copy of release 1.1
-# (build/eco1/src), in a folder of its own, and drops into the place of release 1.1 on the chip.
+# Rules of a level that is built anew from synthesis to GDS from a patched copy of the design, in
+# a folder of its own, and drops into the place of release 1.1 on the chip.
 # A level sets, before it calls these rules with its target prefix and variable prefix:
 #   <V>_DIR          build folder
 #   <V>_DESIGN       flow settings folder under flow/
@@ -10,30 +10,40 @@
 #   <V>_EXTRA_VARS   further make variables of the level
 #   <V>_SYNTH_NEEDS  targets to make before synthesis
 #   <V>_MORE_CHECKS  further own checks of the level, as make targets run with the level's variables
+# and may set, where it differs from release 1.1's copy and routed database:
+#   <V>_SOURCE       target that writes the source copy, <V>_RTL_LIST and <V>_BENCH_LIST its lists
+#   <V>_PINS_DEF     routed DEF whose pin shapes the floorplan restores, <V>_PINS_TARGET its target
+#   <V>_CI_NEEDS     continuous-integration targets that build the source copy and that DEF
 
 define level_rules
+$(2)_SOURCE ?= eco1-src
+$(2)_RTL_LIST ?= $$(ECO1_RTL_LIST)
+$(2)_BENCH_LIST ?= $$(ECO1_BENCH_LIST)
+$(2)_PINS_DEF ?= $$(ECO1_LAYOUT)/6_final.def
+$(2)_PINS_TARGET ?= eco1-layout
+$(2)_CI_NEEDS ?= eco1-src ci-eco1-layout
 $(2)_LAYOUT = $$($(2)_DIR)/layout
 $(2)_NETLIST = $$($(2)_DIR)/scan/6_final.v
 $(2)_FIGURES = $$($(2)_LAYOUT)/reports/6_final.figures
 $(2)_RESET_SKEWS = $$(ECO1_RESET_SKEWS)
 $(2)_SYNTH_OPTIONS ?=
-$(2)_VARS = RTL_LIST=$$(ECO1_RTL_LIST) BENCH_LIST=$$(ECO1_BENCH_LIST) SYNTH_DIR=$$($(2)_DIR)/synth \
+$(2)_VARS = RTL_LIST=$$($(2)_RTL_LIST) BENCH_LIST=$$($(2)_BENCH_LIST) SYNTH_DIR=$$($(2)_DIR)/synth \
   BENCH_DIR=$$($(2)_DIR)/bench STAMP_DIR=$$($(2)_DIR)/stamps SCAN_DIR=$$($(2)_DIR)/scan \
   LAYOUT_DIR=$$($(2)_LAYOUT) LAYOUT_DESIGN=$$($(2)_DESIGN) LAYOUT_NETLIST=$$($(2)_DIR)/synth/evenlode_rvd.v \
   SYNTH_SDC=$$($(2)_SDC) LAYOUT_SDC=$$($(2)_SDC) \
   FINISH_MODES="func:$$($(2)_SDC) shift:$$($(2)_SHIFT_SDC)" SYNTH_OPTIONS="$$($(2)_SYNTH_OPTIONS)" \
-  LAYOUT_FLOORPLAN_INPUTS=$$(ECO1_LAYOUT)/6_final.def $$($(2)_EXTRA_VARS)
+  LAYOUT_FLOORPLAN_INPUTS=$$($(2)_PINS_DEF) $$($(2)_EXTRA_VARS)
 $(2)_SUB = $$(MAKE) --no-print-directory $$($(2)_VARS)
 
 .PHONY: $(1)-synth $(1)-place $(1)-groute $(1)-final $(1)-gds $(1)-netlist
 
-$(1)-synth: $$($(2)_SYNTH_NEEDS) eco1-src
+$(1)-synth: $$($(2)_SYNTH_NEEDS) $$($(2)_SOURCE)
 	@$$(MAKE) --no-print-directory $$($(2)_DESIGN_JSON)
 	@$$($(2)_SUB) synth
 
-# the floorplan takes its pins from the routed 1.1 DEF
+# the floorplan takes its pins from a routed DEF
 $(1)-place: $(1)-synth
-	@test -s $$(ECO1_LAYOUT)/6_final.def || $$(MAKE) --no-print-directory eco1-layout
+	@test -s $$($(2)_PINS_DEF) || $$(MAKE) --no-print-directory $$($(2)_PINS_TARGET)
 	@$$($(2)_SUB) place
 
 $(1)-groute: $(1)-place
@@ -98,7 +108,7 @@ $(1)-picture:
 # continuous integration: the flow through detailed routing beside the other levels
 .PHONY: ci-$(1)-placed ci-$(1)-early ci-$(1)-routed
 
-ci-$(1)-placed: eco1-src ci-eco1-layout
+ci-$(1)-placed: $$($(2)_CI_NEEDS)
 	$$(MAKE) --no-print-directory $(1)-place
 	$$(CHECK) $(1)-check-vt $$($(2)_SUB) check-vt
 	$$(CHECK) $(1)-check-floorplan $$($(2)_SUB) check-floorplan

@@ -1,8 +1,7 @@
 # Release 1.3.1: the metal-only change on the routed release 1.3 database. DROPPED and EMPTY
 # saturate and ID reads 0x52564402; spare cells take the new logic, and only M1 to M4 and V1 to
 # V3 change.
-include = ["signoff/evenlode_rvd.limits.toml", "signoff/power_sources.toml", "signoff/function_1_1.toml"]
-design = "build/metal1/src/design.json"
+include = ["signoff/evenlode_rvd.limits.toml", "signoff/power_sources.toml", "signoff/function_1_3_1.toml"]
 patience = 4
 
 [vars]
