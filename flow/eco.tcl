@@ -57,8 +57,9 @@ global_route -start_incremental
 if {$setup_worst < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves -few_cells
 }
+recover_thresholds 6_final
 if {[worst_slack -min] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  repair_hold $eco_hold_margin -skip_cell_moves
 }
 
 # new and resized cells, and every net that touches them

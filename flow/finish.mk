@@ -41,7 +41,11 @@ $(addprefix $(LAYOUT_DIR)/,$(4)) &: $(LAYOUT_DIR)/$(1).inputs
 	@grep -h '^figure' $(LAYOUT_DIR)/logs/$(1).log | grep -E '_(wns|tns)_|overflow|violations|seconds|peak_mb' || true
 endef
 
-$(eval $(call finish_stage,4_cts,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb,4_cts.odb 4_cts.def))
+# The tree is built in the repair stage, or in a stage of its own that later stages take up.
+LAYOUT_CTS_FROM ?= 3_place
+$(eval $(call finish_stage,4_1_tree,flow/tree.tcl,flow/clock_tree.tcl $(LAYOUT_DIR)/3_place.odb,4_1_tree.odb 4_1_tree.def))
+$(eval $(call finish_stage,4_cts,flow/cts.tcl,flow/clock_tree.tcl $(LAYOUT_DIR)/$(LAYOUT_CTS_FROM).odb,4_cts.odb 4_cts.def,\
+  CTS_FROM=$(LAYOUT_CTS_FROM)))
 $(eval $(call finish_stage,5_route,flow/route.tcl,$(LAYOUT_DIR)/4_cts.odb,\
   5_groute.odb 5_groute.def 5_route.odb 5_route.def 6_1_fill.odb 6_1_fill.def 6_1_fill.spef))
 $(eval $(call finish_stage,6_final,flow/eco.tcl,flow/$(LAYOUT_DESIGN)/eco.tcl $(LAYOUT_DIR)/6_1_fill.odb \

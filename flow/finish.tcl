@@ -35,6 +35,26 @@ proc open_corner_stage {path} {
   set_dont_use $dont_use_cells
 }
 
+# threshold recovery after a setup repair, down to the stage's own setup floor
+proc recover_thresholds {stage} {
+  global recovery_floors
+  if {[dict exists $recovery_floors $stage]} {
+    repair_timing -recover_power 100 -setup_margin [dict get $recovery_floors $stage]
+  }
+}
+
+# hold repair, the only step that may use the hold cells
+proc repair_hold {margin args} {
+  global hold_cells
+  if {[llength $hold_cells]} {
+    unset_dont_use $hold_cells
+  }
+  repair_timing -hold -hold_margin $margin {*}$args
+  if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
+  }
+}
+
 # setup and hold at each corner, in ns
 proc report_corner_timing {stage} {
   global corners

@@ -70,7 +70,8 @@ report_corner_timing 5_groute_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+recover_thresholds 5_groute
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -26,3 +26,9 @@ set reset_ports {rst_n ring_rst_n}
 # repair margins in ps
 set setup_margin 5
 set hold_margin 8
+
+# further tree options, setup floors of threshold recovery by stage (none: no recovery), and
+# cells barred elsewhere that hold repair may use
+set clock_tree_options {}
+set recovery_floors {}
+set hold_cells {}
