@@ -92,8 +92,9 @@ proc cluster_origin {x y} {
   return [list $lx $ly]
 }
 
-# nearest free place within a radius, searched on the row and site grid
-proc nearest_origin {x y radius} {
+# nearest free place within a radius, searched on the row and site grid; with spaced set, only
+# places clear of the clusters already laid out
+proc nearest_origin {x y radius {spaced 0}} {
   global row_height
   set best {}
   set best_distance 1e9
@@ -104,7 +105,7 @@ proc nearest_origin {x y radius} {
         continue
       }
       set origin [cluster_origin [expr {$x + $dx}] [expr {$y + $dy}]]
-      if {$origin ne {}} {
+      if {$origin ne {} && (!$spaced || [clear_of_clusters $origin])} {
         set best $origin
         set best_distance $distance
       }
@@ -120,14 +121,22 @@ proc origin_centre {origin} {
 }
 
 set clusters {}
-proc add_cluster {kind origin} {
+proc clear_of_clusters {origin} {
   global clusters
+  lassign [origin_centre $origin] nx ny
   foreach cluster $clusters {
     lassign [origin_centre [lindex $cluster 1]] x y
-    lassign [origin_centre $origin] nx ny
     if {hypot($x - $nx, $y - $ny) < 5.0} {
       return 0
     }
+  }
+  return 1
+}
+
+proc add_cluster {kind origin} {
+  global clusters
+  if {![clear_of_clusters $origin]} {
+    return 0
   }
   lappend clusters [list $kind $origin]
   return 1
@@ -173,16 +182,22 @@ foreach gap $gaps {
 report_figure spare_channel_columns $columns
 
 # Global placement may leave a cell over a macro, which legalization then moves to the macro's
-# nearest edge: such a flop is taken at that edge.
+# nearest edge with rows beyond it: such a flop is taken at that edge.
 proc outside_macros {x y} {
-  global macros macro_halo
+  global macros macro_halo core_lx core_ly core_ux core_uy
   foreach box $macros {
     lassign $box bx by bux buy
     if {$x > $bx - $macro_halo && $x < $bux + $macro_halo && $y > $by - $macro_halo && $y < $buy + $macro_halo} {
-      set edges [list [list [expr {$x - $bx}] [expr {$bx - $macro_halo - 0.5}] $y] \
+      set edges {}
+      foreach edge [list [list [expr {$x - $bx}] [expr {$bx - $macro_halo - 0.5}] $y] \
         [list [expr {$bux - $x}] [expr {$bux + $macro_halo + 0.5}] $y] \
         [list [expr {$y - $by}] $x [expr {$by - $macro_halo - 0.5}]] \
-        [list [expr {$buy - $y}] $x [expr {$buy + $macro_halo + 0.5}]]]
+        [list [expr {$buy - $y}] $x [expr {$buy + $macro_halo + 0.5}]]] {
+        lassign $edge distance edge_x edge_y
+        if {$edge_x > $core_lx && $edge_x < $core_ux && $edge_y > $core_ly && $edge_y < $core_uy} {
+          lappend edges $edge
+        }
+      }
       lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
     }
   }
@@ -223,7 +238,7 @@ while 1 {
     break
   }
   lassign [lindex $flops [lsearch -exact -real $reach $worst_distance]] x y
-  set origin [nearest_origin $x $y [expr {$spare_reach_aim - 1.0}]]
+  set origin [nearest_origin $x $y [expr {$spare_reach_aim - 1.0}] 1]
   if {$origin eq {} || ![add_cluster reach $origin]} {
     error [format "no place for a spare cluster within %.1f um of the flop at (%.2f, %.2f)" \
       [expr {$spare_reach_aim - 1.0}] $x $y]
