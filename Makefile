@@ -111,6 +111,7 @@ include flow/level.mk
 include grade/g1150.mk
 include base/spares.mk
 include eco/metal1_layout.mk
+include base/recovery.mk
 include tests/formal/formal.mk
 
 FORCE:

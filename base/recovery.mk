@@ -1,0 +1,31 @@
+# Release 1.4: the function of release 1.3.1 (its patched copy under build/metal1/src), unchanged,
+# built anew from synthesis to GDS at the 1.05 GHz period with less cell area and power, in the
+# place of release 1.3.1, whose signed-off DEF gives its pins.
+
+RECOVERY_DIR = build/recovery
+RECOVERY_DESIGN = evenlode_rvd_recovery
+RECOVERY_SDC = constraints/func.sdc
+RECOVERY_SHIFT_SDC = constraints/shift.sdc
+RECOVERY_DESIGN_JSON = $(METAL1_SRC)/design.json
+RECOVERY_SIGNOFF_CONFIG = signoff/evenlode_rvd_recovery.toml
+RECOVERY_SOURCE = metal1-src
+RECOVERY_RTL_LIST = $(METAL1_RTL_LIST)
+RECOVERY_BENCH_LIST = $(METAL1_BENCH_LIST)
+RECOVERY_PINS_DEF = $(METAL1_LAYOUT)/6_final.def
+RECOVERY_PINS_TARGET = metal1-layout
+RECOVERY_SYNTH_NEEDS = recovery-held
+RECOVERY_CI_NEEDS = metal1-src ci-metal1
+RECOVERY_CHECKS = check_floorplan check_removed_layers check_strap_share check_keepout check_clock check_feed_points \
+  check_spares
+RECOVERY_MORE_CHECKS = check-spares
+RECOVERY_EXTRA_VARS = LAYOUT_PLACE_FROM=3_3_spares LAYOUT_CTS_FROM=4_1_tree HANDOFF_SPARES=1
+
+# the level starts from the DEF that release 1.3.1 signed off, and from no other rebuild of it
+.PHONY: recovery-held
+
+recovery-held:
+	@test -s $(RECOVERY_PINS_DEF) || $(MAKE) --no-print-directory $(RECOVERY_PINS_TARGET)
+	@grep -F ' $(RECOVERY_PINS_DEF)' runs/release_defs.sha256 | sha256sum -c - || \
+	  { echo "recovery: $(RECOVERY_PINS_DEF) is not the DEF that release 1.3.1 signed off"; exit 1; }
+
+$(eval $(call level_rules,recovery,RECOVERY))
