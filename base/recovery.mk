@@ -17,8 +17,11 @@ RECOVERY_SYNTH_NEEDS = recovery-held
 RECOVERY_CI_NEEDS = metal1-src ci-metal1
 RECOVERY_CHECKS = check_floorplan check_removed_layers check_strap_share check_keepout check_clock check_feed_points \
   check_spares
-RECOVERY_MORE_CHECKS = check-spares
-RECOVERY_EXTRA_VARS = LAYOUT_PLACE_FROM=3_3_spares LAYOUT_CTS_FROM=4_1_tree HANDOFF_SPARES=1
+RECOVERY_MORE_CHECKS = check-spares census
+# the census of the final layout fails above half the hold cells of release 1.3
+RECOVERY_HOLD_CELL_LIMIT = 3588
+RECOVERY_EXTRA_VARS = LAYOUT_PLACE_FROM=3_3_spares LAYOUT_CTS_FROM=4_1_tree HANDOFF_SPARES=1 \
+  CENSUS_LIMIT=$(RECOVERY_HOLD_CELL_LIMIT)
 
 # the level starts from the DEF that release 1.3.1 signed off, and from no other rebuild of it
 .PHONY: recovery-held
@@ -29,3 +32,11 @@ recovery-held:
 	  { echo "recovery: $(RECOVERY_PINS_DEF) is not the DEF that release 1.3.1 signed off"; exit 1; }
 
 $(eval $(call level_rules,recovery,RECOVERY))
+
+# the census of an earlier stage, which no limit applies to
+CENSUS_AT ?= 4_cts
+
+.PHONY: recovery-census-stage
+
+recovery-census-stage:
+	@$(RECOVERY_SUB) census CENSUS_STAGE=$(CENSUS_AT) CENSUS_LIMIT=

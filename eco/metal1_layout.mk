@@ -139,6 +139,13 @@ metal1-own-checks: metal1-gds metal1-netlist metal1-used
 # beside it on the patched RTL
 METAL1_SIGNOFF_CONFIG = signoff/evenlode_rvd_metal1.toml
 
+# the census of the held database, priced with the power table of its last sign-off run if
+# there is one
+.PHONY: metal1-census
+
+metal1-census:
+	@$(METAL1_SUB) census CENSUS_POWER=$(wildcard $(SIGNOFF_OUT)/evenlode_rvd_metal1/power/instances.tsv)
+
 .PHONY: metal1-signoff-run metal1-handoff metal1-handoff-sta metal1-picture
 
 metal1-signoff-run:

@@ -2,7 +2,7 @@ NEGATIVE_DIR = build/negative
 NEGATIVE_FROM ?= $(LAYOUT_DIR)
 NEGATIVE_EXPECT = tests/negative/expect_fail.sh
 NEGATIVE_CASES = seven-layer-removed seven-layer-changed layers straps vt floorplan keepout clock feed-points \
-  spares mask-diff grade-sdc slack scan-shift reset-x equivalence formal
+  spares census mask-diff grade-sdc slack scan-shift reset-x equivalence formal
 
 # The checks run on the technology and synthesis as they are, and their stamps are kept
 # apart, so that a bad input never starts a rebuild or changes the stamps of the real runs.
@@ -110,6 +110,17 @@ negative-spares:
 	  -e '^FAIL  reach: [0-9]+ of [0-9]+ flops within 15.0 um' -e '^check_spares: failed' \
 	  -- $(NEGATIVE_MAKE) check-spares LAYOUT_DIR=$(NEGATIVE_DIR)/spares \
 	  $(addprefix -o $(NEGATIVE_DIR)/spares/,6_final.def spare_map.tsv scan_chains.tsv)
+
+# The hold-cell limit of release 1.4 on the signed-off release 1.3 database, which has twice as
+# many hold cells
+NEGATIVE_CENSUS_LIMIT = 3588
+
+negative-census:
+	$(call negative_need,$(NEGATIVE_SPARES_FROM)/6_final.odb $(NEGATIVE_SPARES_FROM)/6_final.spef)
+	@$(NEGATIVE_EXPECT) census $(NEGATIVE_DIR)/census.log \
+	  -e '^FAIL  [0-9]+ hold cells, more than the limit of $(NEGATIVE_CENSUS_LIMIT)$$' \
+	  -- $(NEGATIVE_MAKE) census LAYOUT_DIR=$(NEGATIVE_SPARES_FROM) LAYOUT_DESIGN=$(SPARES_DESIGN) \
+	  CENSUS_DIR=$(NEGATIVE_DIR)/census CENSUS_LIMIT=$(NEGATIVE_CENSUS_LIMIT)
 
 # The metal change's cut with M1 as the highest layer it may alter: every cut pin is reached through
 # a V1 via, whose upper metal is M2, so the stage must stop before routing.
