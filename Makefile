@@ -104,6 +104,7 @@ include flow/finish.mk
 include flow/mask_diff.mk
 include flow/spares_check.mk
 include flow/census.mk
+include flow/drift.mk
 include checks.mk
 include flow/handoff.mk
 include eco/eco1.mk

@@ -141,10 +141,14 @@ METAL1_SIGNOFF_CONFIG = signoff/evenlode_rvd_metal1.toml
 
 # the census of the held database, priced with the power table of its last sign-off run if
 # there is one
-.PHONY: metal1-census
+.PHONY: metal1-census metal1-drift
 
 metal1-census:
 	@$(METAL1_SUB) census CENSUS_POWER=$(wildcard $(SIGNOFF_OUT)/evenlode_rvd_metal1/power/instances.tsv)
+
+# the change of slack per endpoint from each stage's view to that of its last sign-off run
+metal1-drift:
+	@$(METAL1_SUB) hold-drift DRIFT_SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/evenlode_rvd_metal1/parasitics
 
 .PHONY: metal1-signoff-run metal1-handoff metal1-handoff-sta metal1-picture
 
