@@ -182,9 +182,10 @@ foreach gap $gaps {
 report_figure spare_channel_columns $columns
 
 # Global placement may leave a cell over a macro, which legalization then moves to the macro's
-# nearest edge with rows beyond it: such a flop is taken at that edge.
+# nearest edge: such a flop is taken at that edge, or with spare_edges_in_core set, at the nearest
+# edge with rows beyond it.
 proc outside_macros {x y} {
-  global macros macro_halo core_lx core_ly core_ux core_uy
+  global macros macro_halo core_lx core_ly core_ux core_uy spare_edges_in_core
   foreach box $macros {
     lassign $box bx by bux buy
     if {$x > $bx - $macro_halo && $x < $bux + $macro_halo && $y > $by - $macro_halo && $y < $buy + $macro_halo} {
@@ -194,7 +195,7 @@ proc outside_macros {x y} {
         [list [expr {$y - $by}] $x [expr {$by - $macro_halo - 0.5}]] \
         [list [expr {$buy - $y}] $x [expr {$buy + $macro_halo + 0.5}]]] {
         lassign $edge distance edge_x edge_y
-        if {$edge_x > $core_lx && $edge_x < $core_ux && $edge_y > $core_ly && $edge_y < $core_uy} {
+        if {!$spare_edges_in_core || ($edge_x > $core_lx && $edge_x < $core_ux && $edge_y > $core_ly && $edge_y < $core_uy)} {
           lappend edges $edge
         }
       }

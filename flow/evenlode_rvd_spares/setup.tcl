@@ -7,3 +7,6 @@ source [file join [file dirname [file normalize [info script]]] .. evenlode_rvd_
 # each square, which detailed placement can push past 15; 18 um leaves 12.7.
 set spare_pitch 18.0
 set spare_reach_aim 13.0
+
+# release 1.3 takes a flop over a macro to the macro's nearest edge, in or out of the core
+set spare_edges_in_core 0
