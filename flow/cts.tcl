@@ -19,7 +19,7 @@ report_corner_timing 4_cts_tree
 # repair at both corners
 repair_timing -setup -setup_margin $setup_margin
 recover_thresholds 4_cts
-repair_hold $hold_margin
+repair_hold [stage_hold_margin 4_cts $hold_margin]
 detailed_placement
 check_placement -verbose
 

@@ -34,6 +34,7 @@ report_corner_timing 6_eco_before
 
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
+set eco_hold_margin [stage_hold_margin 6_final $eco_hold_margin]
 report_figure eco_needed [expr {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin}]
 if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin} {
   report_corner_timing 6_final

@@ -71,7 +71,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 recover_thresholds 5_groute
-repair_hold $hold_margin
+repair_hold [stage_hold_margin 5_groute $hold_margin]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
