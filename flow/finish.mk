@@ -11,7 +11,7 @@ FINISH_ALLOW_EMPTY ?= fake.*
 LAYOUT_TOP ?= evenlode_rvd
 SIGNOFF_SPEF_DIR ?= build/signoff/$(LAYOUT_DESIGN)/parasitics
 
-FINISH_COMMON = $(LAYOUT_COMMON) flow/finish.tcl flow/$(LAYOUT_DESIGN)/clock.tcl $(FINISH_RCX)
+FINISH_COMMON = $(LAYOUT_COMMON) flow/finish.tcl flow/$(LAYOUT_DESIGN)/clock.tcl tools/hold_repair.tcl $(FINISH_RCX)
 FINISH_ENV = $(LAYOUT_ENV) RCX_RULES=$(abspath $(FINISH_RCX))
 
 .PHONY: cts route final gds eco check-layers check-straps check-keepout check-clock check-feed-points
@@ -44,6 +44,10 @@ endef
 # The tree is built in the repair stage, or in a stage of its own that later stages take up.
 LAYOUT_CTS_FROM ?= 3_place
 $(eval $(call finish_stage,4_1_tree,flow/tree.tcl,flow/clock_tree.tcl $(LAYOUT_DIR)/3_place.odb,4_1_tree.odb 4_1_tree.def))
+
+# Scan links ordered again once the tree stands. The step reads the chain lists that it writes,
+# so they are no inputs of its own.
+$(eval $(call finish_stage,4_2_scan_order,flow/scan_order.tcl,$(LAYOUT_DIR)/4_1_tree.odb,4_2_scan_order.odb 4_2_scan_order.def))
 $(eval $(call finish_stage,4_cts,flow/cts.tcl,flow/clock_tree.tcl $(LAYOUT_DIR)/$(LAYOUT_CTS_FROM).odb,4_cts.odb 4_cts.def,\
   CTS_FROM=$(LAYOUT_CTS_FROM)))
 $(eval $(call finish_stage,5_route,flow/route.tcl,$(LAYOUT_DIR)/4_cts.odb,\

@@ -13,7 +13,9 @@ scan-stitch: $(LAYOUT_DIR)/3_2_scan_stitch.odb
 
 $(eval $(call layout_stage,3_2_scan_stitch,flow/scan_stitch.tcl,flow/scan_stitch.tcl,$(LAYOUT_DIR)/3_1_global_place.odb))
 
-$(LAYOUT_DIR)/scan_chains.tsv $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_2_scan_stitch.odb ;
+# the stage that last wrote the chain lists: the stitch, or an ordering after the tree
+LAYOUT_CHAINS_FROM ?= 3_2_scan_stitch
+$(LAYOUT_DIR)/scan_chains.tsv $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/$(LAYOUT_CHAINS_FROM).odb ;
 
 # netlist of a placed stage, without taps and fill
 scan-netlist: $(SCAN_DIR)/$(SCAN_STAGE).v
