@@ -20,7 +20,8 @@ RECOVERY_CHECKS = check_floorplan check_removed_layers check_strap_share check_k
 RECOVERY_MORE_CHECKS = check-spares census
 # the census of the final layout fails above half the hold cells of release 1.3
 RECOVERY_HOLD_CELL_LIMIT = 3588
-RECOVERY_EXTRA_VARS = LAYOUT_PLACE_FROM=3_3_spares LAYOUT_CTS_FROM=4_1_tree HANDOFF_SPARES=1 \
+RECOVERY_EXTRA_VARS = LAYOUT_PLACE_FROM=3_3_spares LAYOUT_CTS_FROM=4_2_scan_order LAYOUT_CHAINS_FROM=4_2_scan_order \
+  HANDOFF_SPARES=1 \
   CENSUS_LIMIT=$(RECOVERY_HOLD_CELL_LIMIT)
 
 # the level starts from the DEF that release 1.3.1 signed off, and from no other rebuild of it
