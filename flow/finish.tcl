@@ -44,9 +44,10 @@ proc instance_slack {name} {
   return $slack
 }
 
-# Threshold recovery after a setup repair. Cells on timed data paths go back to RVT in bands of
-# falling setup slack above the stage's floor; a cell whose slack then lies below the floor goes
-# back to its own threshold, and a band that still lowers the worst slack is taken back whole.
+# Threshold recovery after a setup repair, first to RVT from LVT and SLVT, then to LVT from SLVT.
+# Cells on timed data paths change in bands of falling setup slack above the stage's floor; a
+# cell whose slack then lies below the floor goes back, and a band that still lowers the worst
+# slack is taken back whole.
 proc recover_thresholds {stage} {
   global recovery_floors recovery_bands
   if {![dict exists $recovery_floors $stage]} {
@@ -54,69 +55,71 @@ proc recover_thresholds {stage} {
   }
   set floor [dict get $recovery_floors $stage]
   set db [ord::get_db]
-  set candidates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.+)_(L|SL)$} $master -> base] || [string match ICG* $master] || [$inst isDoNotTouch]
-      || [$db findMaster ${base}_R] eq "NULL"} {
-      continue
-    }
-    set slack 1e30
-    set clocked 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  foreach {target faster} {R {L SL} L {SL}} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.+)_(L|SL)$} $master -> base flavor] || $flavor ni $faster || [string match ICG* $master]
+        || [$inst isDoNotTouch] || [$db findMaster ${base}_$target] eq "NULL"} {
         continue
       }
-      if {[$net getSigType] eq "CLOCK" && [$iterm getIoType] eq "OUTPUT"} {
-        set clocked 1
+      set slack 1e30
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$net getSigType] eq "CLOCK" && [$iterm getIoType] eq "OUTPUT"} {
+          set clocked 1
+        }
+        set slack [expr {min($slack, [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max])}]
       }
-      set slack [expr {min($slack, [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max])}]
+      if {!$clocked && $slack < 1e6} {
+        lappend candidates [list [$inst getName] $master ${base}_$target $slack]
+      }
     }
-    if {!$clocked && $slack < 1e6} {
-      lappend candidates [list [$inst getName] $master ${base}_R $slack]
-    }
-  }
-  set candidates [lsort -real -decreasing -index 3 $candidates]
-  set next 0
-  set recovered {}
-  foreach band $recovery_bands {
-    set worst_before [worst_slack -max]
-    set batch {}
-    while {$next < [llength $candidates] && [lindex $candidates $next 3] >= $floor + $band} {
-      lassign [lindex $candidates $next] name master twin
-      replace_cell $name $twin
-      lappend batch [lindex $candidates $next]
-      incr next
-    }
-    for {set round 0} {$round < 4} {incr round} {
-      set kept {}
-      set restored 0
-      foreach candidate $batch {
-        lassign $candidate name master
-        if {[instance_slack $name] < $floor} {
-          replace_cell $name $master
-          incr restored
-        } else {
-          lappend kept $candidate
+    set candidates [lsort -real -decreasing -index 3 $candidates]
+    set next 0
+    set recovered 0
+    foreach band $recovery_bands {
+      set worst_before [worst_slack -max]
+      set batch {}
+      while {$next < [llength $candidates] && [lindex $candidates $next 3] >= $floor + $band} {
+        lassign [lindex $candidates $next] name master twin
+        replace_cell $name $twin
+        lappend batch [lindex $candidates $next]
+        incr next
+      }
+      for {set round 0} {$round < 4} {incr round} {
+        set kept {}
+        set restored 0
+        foreach candidate $batch {
+          lassign $candidate name master
+          if {[instance_slack $name] < $floor} {
+            replace_cell $name $master
+            incr restored
+          } else {
+            lappend kept $candidate
+          }
+        }
+        set batch $kept
+        if {!$restored} {
+          break
         }
       }
-      set batch $kept
-      if {!$restored} {
+      if {[worst_slack -max] < min($worst_before, $floor)} {
+        foreach candidate $batch {
+          lassign $candidate name master
+          replace_cell $name $master
+        }
         break
       }
+      incr recovered [llength $batch]
     }
-    if {[worst_slack -max] < min($worst_before, $floor)} {
-      foreach candidate $batch {
-        lassign $candidate name master
-        replace_cell $name $master
-      }
-      break
-    }
-    lappend recovered {*}$batch
+    report_figure ${stage}_recovery_candidates_$target [llength $candidates]
+    report_figure ${stage}_recovered_cells_$target $recovered
   }
-  report_figure ${stage}_recovery_candidates [llength $candidates]
-  report_figure ${stage}_recovered_cells [llength $recovered]
 }
 
 # hold margin of a stage, where a level gives one, else that of every stage
@@ -125,9 +128,14 @@ proc stage_hold_margin {stage default} {
   return [expr {[dict exists $hold_margins $stage] ? [dict get $hold_margins $stage] : $default}]
 }
 
-# hold repair, the only step that may use the hold cells
+# Hold repair, the only step that may use the hold cells. With hold_missed_only set, it mends
+# the ends under the margin and pads no other.
 proc repair_hold {margin args} {
-  global hold_cells
+  global hold_cells hold_missed_only flow_dir
+  if {$hold_missed_only} {
+    source [file join $flow_dir .. tools hold_repair.tcl]
+    lappend args {*}$hold_missed_only_options
+  }
   if {[llength $hold_cells]} {
     unset_dont_use $hold_cells
   }

@@ -29,10 +29,12 @@ set hold_margin 8
 
 # further tree options, clock gates moved to their registers before the tree, setup floors of
 # threshold recovery by stage (none: no recovery) with its bands of slack above them, cells
-# barred elsewhere that hold repair may use, and hold margins by stage (none: those above)
+# barred elsewhere that hold repair may use, hold margins by stage (none: those above), and hold
+# repair of the ends under the margin alone
 set clock_tree_options {}
 set clock_gates_at_sinks 0
 set recovery_floors {}
 set recovery_bands {80 40 25 15 8}
 set hold_cells {}
 set hold_margins {}
+set hold_missed_only 0

@@ -4,8 +4,20 @@ source [file join [file dirname [file normalize [info script]]] .. evenlode_rvd_
 # the delay cells, for hold repair alone: the slowest flavour, in place of strings of buffers
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Threshold recovery after each setup repair, down to a floor for each stage: the sign-off floor of
-# 15 ps at SS less the stage's offset from sign-off, taken per endpoint at the tail of the change
-# between the stage's view and sign-off's on the 1.3.1 database (below 50 ps: placement at most
-# 4.9 ps pessimistic, global routes 2.8 ps optimistic, extraction 2.9 ps pessimistic).
-set recovery_floors {4_cts 10.2 5_groute 17.8 6_final 12.1}
+# Threshold recovery after each setup repair before the routed stage, down to a floor for each
+# stage: the sign-off floor of 15 ps at SS less the stage's offset from sign-off, taken per
+# endpoint at the tail of the change between the stage's view and sign-off's on the 1.3.1
+# database (below 50 ps: placement at most 4.9 ps pessimistic, global routes 2.8 ps optimistic).
+# On the routed database each changed cell costs its nets' wires, so none is recovered there.
+set recovery_floors {4_cts 10.2 5_groute 17.8}
+
+# Hold margins by stage, from the tail of the change of hold slack per endpoint between each
+# stage's view and sign-off's on the 1.3.1 database. The placement view scatters too widely to pad
+# by (99th percentile 14 ps, largest 48), so the tree stage mends misses only. The repair on global
+# routes brings its ends to 10 ps, which covers the 99th percentile of the change from that view
+# (6.3 ps) over the 7 ps that sign-off must keep less the bulk's, and the routed stage mends what
+# its own extraction still reads under 8 ps. No repair pads an end that meets its margin, which
+# the repair on global routes otherwise did at about 17 cells for each end it mended.
+set hold_margins {4_cts 0 5_groute 10 6_final 8}
+set hold_missed_only 1
+
