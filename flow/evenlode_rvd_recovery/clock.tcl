@@ -21,3 +21,9 @@ set recovery_floors {4_cts 10.2 5_groute 17.8}
 set hold_margins {4_cts 0 5_groute 10 6_final 8}
 set hold_missed_only 1
 
+# The tree: leaves on BUFx6f in place of BUFx8 to BUFx16f, and each SRAM's clock pin on the tree
+# two levels above its launching registers' leaf, so that the SRAM takes its inputs a stage earlier
+# and its hold on them comes from the clock, not from delay cells.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_tree_options {-sink_clustering_buffer BUFx6f_ASAP7_75t_L}
+set sram_clock_lead_levels 2
