@@ -41,3 +41,13 @@ CENSUS_AT ?= 4_cts
 
 recovery-census-stage:
 	@$(RECOVERY_SUB) census CENSUS_STAGE=$(CENSUS_AT) CENSUS_LIMIT=
+
+# the placed units with the spare clusters, and the tree's cells by level, for the documents
+.PHONY: recovery-pictures
+
+recovery-pictures:
+	@$(RECOVERY_SUB) picture-units picture-tree PICTURE_DIR=$(RECOVERY_DIR)/pictures
+	@mkdir -p doc
+	@cp $(RECOVERY_DIR)/pictures/units.png doc/units_recovery.png
+	@cp $(RECOVERY_DIR)/pictures/tree.png doc/tree_recovery.png
+	@echo "wrote doc/units_recovery.png doc/tree_recovery.png"

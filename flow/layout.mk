@@ -24,7 +24,7 @@ LAYOUT_ENV = DESIGN=$(LAYOUT_DESIGN) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
   TECH_LEF=$(abspath $(LAYOUT_TECH_LEF)) SET_RC=$(abspath $(LAYOUT_SET_RC)) TRACKS=$(abspath $(LAYOUT_TRACKS)) \
   PLATFORM_DIR=$(LAYOUT_PLATFORM) PLACE_FROM=$(LAYOUT_PLACE_FROM)
 
-.PHONY: floorplan place groute check-floorplan picture picture-units picture-final layout-clean
+.PHONY: floorplan place groute check-floorplan picture picture-units picture-tree picture-final layout-clean
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
@@ -32,6 +32,7 @@ groute: $(LAYOUT_DIR)/3_groute.odb
 check-floorplan: $(LAYOUT_DIR)/check_floorplan.ok
 picture: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/congestion.png $(PICTURE_DIR)/final.png $(PICTURE_DIR)/units.png
 picture-units: $(PICTURE_DIR)/units.png
+picture-tree: $(PICTURE_DIR)/tree.png
 picture-final: $(PICTURE_DIR)/final.png
 
 # a stage runs again only when the content of its inputs changes; the stamp goes to $(3) if given
@@ -86,6 +87,18 @@ $(PICTURE_DIR)/units.png: $(PICTURE_DIR)/picture_units.inputs
 	  -r scripts/picture_units.py > $(PICTURE_DIR)/logs/picture_units.log 2>&1 \
 	  || { tail -20 $(PICTURE_DIR)/logs/picture_units.log; rm -f $@; exit 1; }
 	@grep '^wrote' $(PICTURE_DIR)/logs/picture_units.log
+
+# the tree's cells by level on the final layout, as the census of that layout classes them
+$(eval $(call layout_inputs,picture_tree,scripts/picture_units.py $(LAYOUT_DIR)/6_final.def \
+  $(LAYOUT_DIR)/reports/census_6_final.records,$(PICTURE_DIR)))
+$(PICTURE_DIR)/tree.png: $(PICTURE_DIR)/picture_tree.inputs
+	@$(if $(KLAYOUT),,$(error KLAYOUT is not set: tools/tools.mk names the layout viewer))
+	@mkdir -p $(PICTURE_DIR)/logs
+	@$(KLAYOUT) -zz -rd def_file=$(abspath $(LAYOUT_DIR)/6_final.def) -rd png_file=$(abspath $@) \
+	  -rd lefs="$(FINISH_CELL_LEFS) $(FINISH_MACRO_LEFS)" -rd tree_records=$(abspath $(LAYOUT_DIR)/reports/census_6_final.records) \
+	  -r scripts/picture_units.py > $(PICTURE_DIR)/logs/picture_tree.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/logs/picture_tree.log; rm -f $@; exit 1; }
+	@grep '^wrote' $(PICTURE_DIR)/logs/picture_tree.log
 
 # The viewer saves no image when -exit runs the script before its window opens, so the script
 # exits by itself. The time limit ends a viewer that waits all the same. Dense routing makes a

@@ -1,6 +1,8 @@
-"""Placed cells coloured by unit, with the macros and the keep-out outlined.
+"""Placed cells coloured by unit, or the clock tree's cells by level, with the macros and the
+keep-out outlined.
 
-Run by KLayout: klayout -zz -rd def_file=... -rd png_file=... -rd lefs="..." -r scripts/picture_units.py
+Run by KLayout: klayout -zz -rd def_file=... -rd png_file=... -rd lefs="..." [-rd tree_records=...]
+-r scripts/picture_units.py, where tree_records is a census record file of the same layout.
 """
 
 import os
@@ -19,6 +21,15 @@ UNIT_COLORS = {
     "other": 0xBAB0AC,
     "spare cells": 0x000000,
 }
+TREE_COLORS = {
+    "root and trunk buffers": 0xD62728,
+    "leaf buffers": 0x1F77B4,
+    "clock gates": 0x2CA02C,
+    "other cells": 0xDDDDDD,
+}
+TREE_LEVELS = {"trunk": "root and trunk buffers", "leaf": "leaf buffers", "gate": "clock gates"}
+# tree cells are drawn at least this wide, in um, so that they show at the picture's scale
+TREE_CELL_SIZE = 1.6
 INK = 0x202020
 FONT = 2
 KEEPOUT_COLOR = 0xD62728
@@ -74,6 +85,20 @@ def read_def(path):
                 design["blockages"].append(statement)
             statement = []
     return design
+
+
+def read_tree(path):
+    levels = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "tree":
+                if len(fields) < 4 or fields[2] not in TREE_LEVELS:
+                    raise ValueError(f"{path}: tree line not read: {line.strip()}")
+                levels[fields[1].replace("\\", "")] = TREE_LEVELS[fields[2]]
+    if not levels:
+        raise ValueError(f"{path}: no tree lines")
+    return levels
 
 
 def placement(statement):
@@ -136,6 +161,12 @@ def main():
     masters = read_masters(lefs.split())
     design = read_def(def_file)
     scale = design["dbu"]
+    records = globals().get("tree_records", "")
+    try:
+        tree = read_tree(records) if records else None
+    except (OSError, ValueError) as error:
+        print(f"error: {error}")
+        return 1
     die_lx, die_ly, die_ux, die_uy = design["die"]
 
     # cells and macros by unit
@@ -159,7 +190,13 @@ def main():
         if master["class"].startswith("BLOCK"):
             macros.append((name, box))
         elif master["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL"):
-            boxes.setdefault(unit_of(name), []).append(box)
+            if tree is None:
+                boxes.setdefault(unit_of(name), []).append(box)
+            elif name in tree:
+                grow = max(0, round(TREE_CELL_SIZE * scale) - min(width, height)) // 2
+                boxes.setdefault(tree[name], []).append(box.enlarged(grow, grow))
+            else:
+                boxes.setdefault("other cells", []).append(box)
     if not macros or not boxes:
         print(f"error: {def_file} has no macros or no placed cells")
         return 1
@@ -173,11 +210,16 @@ def main():
         print(f"error: {def_file} has no hard placement blockage for the keep-out")
         return 1
 
-    lanes = sorted(unit for unit in boxes if unit.startswith("lane"))
-    units = lanes + [unit for unit in ("demosaic", "reorder", "registers", "dispatch", "other", "spare cells")
-                     if unit in boxes]
-    colors = dict(zip(lanes, LANE_COLORS))
-    colors.update(UNIT_COLORS)
+    if tree is None:
+        lanes = sorted(unit for unit in boxes if unit.startswith("lane"))
+        units = lanes + [unit for unit in ("demosaic", "reorder", "registers", "dispatch", "other", "spare cells")
+                         if unit in boxes]
+        colors = dict(zip(lanes, LANE_COLORS))
+        colors.update(UNIT_COLORS)
+    else:
+        units = [group for group in ("other cells", "root and trunk buffers", "leaf buffers", "clock gates")
+                 if group in boxes]
+        colors = TREE_COLORS
     names = {"registers": "register ring"}
 
     layout = pya.Layout()
