@@ -12,7 +12,7 @@ ci: tech
 	$(MAKE) -j4 ci-all
 
 ci-all: ci-function ci-early ci-routed ci-eco1-function ci-eco1-routed ci-g1150-early ci-g1150-routed ci-spares-early \
-  ci-spares-routed ci-metal1 formal-mutants
+  ci-spares-routed ci-metal1 ci-recovery-early ci-recovery-routed formal-mutants
 
 model-check:
 	python3 model/test_model.py
@@ -81,10 +81,10 @@ own-checks: final gds
 # must rebuild the DEF of its recorded run, whose hash is committed.
 SIGNOFF_PARALLEL ?= 1
 
-.PHONY: release-databases signoff-1.2 signoff-1.3 signoff-1.3.1
+.PHONY: release-databases signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4
 
 signoff: tech release-databases
-	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1
+	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4
 
 release-databases: tech
 	$(MAKE) final gds scan-netlist SCAN_STAGE=6_final
@@ -118,6 +118,13 @@ signoff-1.3.1: release-databases
 	$(MAKE) metal1-own-checks
 	$(CHECK) metal1-empty-saturation $(MAKE) metal1-empty-saturation
 	$(MAKE) metal1-signoff-run
+
+# the base built anew with the 1.3.1 function, which carries its EMPTY saturation test too
+signoff-1.4: release-databases
+	$(MAKE) recovery-gds recovery-netlist
+	$(MAKE) recovery-own-checks
+	$(CHECK) metal1-empty-saturation $(MAKE) metal1-empty-saturation
+	$(MAKE) recovery-signoff-run
 
 # SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv, or --release, which compares
 # with it; the command refuses the two together
