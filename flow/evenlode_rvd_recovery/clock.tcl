@@ -14,11 +14,12 @@ set recovery_floors {4_cts 10.2 5_groute 17.8}
 # Hold margins by stage, from the tail of the change of hold slack per endpoint between each
 # stage's view and sign-off's on the 1.3.1 database. The placement view scatters too widely to pad
 # by (99th percentile 14 ps, largest 48), so the tree stage mends misses only. The repair on global
-# routes brings its ends to 10 ps, which covers the 99th percentile of the change from that view
-# (6.3 ps) over the 7 ps that sign-off must keep less the bulk's, and the routed stage mends what
-# its own extraction still reads under 8 ps. No repair pads an end that meets its margin, which
-# the repair on global routes otherwise did at about 17 cells for each end it mended.
-set hold_margins {4_cts 0 5_groute 10 6_final 8}
+# routes and the routed stage bring their ends to 12 ps, the 7 ps that sign-off must keep and the
+# largest change from the router's extraction to sign-off's (4.7 ps); with 8 ps on the routed
+# stage, sign-off read 5.8 ps at a scan input and 6.3 ps at an SRAM input. No repair pads an end
+# that meets its margin, which the repair on global routes otherwise did at about 17 cells for
+# each end it mended.
+set hold_margins {4_cts 0 5_groute 12 6_final 12}
 set hold_missed_only 1
 
 # The tree: leaves on BUFx6f in place of BUFx8 to BUFx16f, and each SRAM's clock pin on the tree
