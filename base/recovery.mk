@@ -13,8 +13,8 @@ RECOVERY_RTL_LIST = $(METAL1_RTL_LIST)
 RECOVERY_BENCH_LIST = $(METAL1_BENCH_LIST)
 RECOVERY_PINS_DEF = $(METAL1_LAYOUT)/6_final.def
 RECOVERY_PINS_TARGET = metal1-layout
-RECOVERY_SYNTH_NEEDS = recovery-held
-RECOVERY_CI_NEEDS = metal1-src ci-metal1
+RECOVERY_PLACE_NEEDS = recovery-held
+RECOVERY_CI_NEEDS = metal1-src ci-metal1-layout ci-recovery-synth
 RECOVERY_CHECKS = check_floorplan check_removed_layers check_strap_share check_keepout check_clock check_feed_points \
   check_spares
 RECOVERY_MORE_CHECKS = check-spares census
@@ -25,7 +25,7 @@ RECOVERY_EXTRA_VARS = LAYOUT_PLACE_FROM=3_3_spares LAYOUT_CTS_FROM=4_2_scan_orde
   CENSUS_LIMIT=$(RECOVERY_HOLD_CELL_LIMIT)
 
 # the level starts from the DEF that release 1.3.1 signed off, and from no other rebuild of it
-.PHONY: recovery-held
+.PHONY: recovery-held ci-recovery-synth
 
 recovery-held:
 	@test -s $(RECOVERY_PINS_DEF) || $(MAKE) --no-print-directory $(RECOVERY_PINS_TARGET)
@@ -33,6 +33,10 @@ recovery-held:
 	  { echo "recovery: $(RECOVERY_PINS_DEF) is not the DEF that release 1.3.1 signed off"; exit 1; }
 
 $(eval $(call level_rules,recovery,RECOVERY))
+
+# in CI, the synthesis runs beside the layouts of the levels before it
+ci-recovery-synth: metal1-src
+	$(MAKE) --no-print-directory recovery-synth
 
 # the census of an earlier stage, which no limit applies to
 CENSUS_AT ?= 4_cts

@@ -168,14 +168,17 @@ metal1-picture:
 
 # continuous integration: the change on the base that CI builds, its equivalence and the DROPPED
 # test on the patched RTL (run errors, which ends in it)
-.PHONY: ci-metal1 ci-metal1-synth
+.PHONY: ci-metal1 ci-metal1-synth ci-metal1-layout
 
 # the patched copy's synthesis needs no layout, so it runs beside the layouts of the other levels
 ci-metal1-synth: eco1-src
 	$(MAKE) --no-print-directory metal1-synth
 
-ci-metal1: ci-spares-routed ci-metal1-synth
+# the changed database, which release 1.4 also starts from
+ci-metal1-layout: ci-spares-routed ci-metal1-synth
 	$(MAKE) --no-print-directory metal1-layout
+
+ci-metal1: ci-metal1-layout
 	$(MAKE) --no-print-directory metal1-netlist metal1-used
 	$(CHECK) metal1-slack python3 scripts/check_slack.py $(METAL1_FIGURES) 6_final
 	$(CHECK) metal1-check-spares $(METAL1_SUB) check-spares SPARES_USED=$(METAL1_USED)

@@ -8,7 +8,7 @@
 #   <V>_SIGNOFF_CONFIG
 #   <V>_CHECKS       own layout checks whose stamps the own-check target clears
 #   <V>_EXTRA_VARS   further make variables of the level
-#   <V>_SYNTH_NEEDS  targets to make before synthesis
+#   <V>_SYNTH_NEEDS  targets to make before synthesis, <V>_PLACE_NEEDS before placement
 #   <V>_MORE_CHECKS  further own checks of the level, as make targets run with the level's variables
 # and may set, where it differs from release 1.1's copy and routed database:
 #   <V>_SOURCE       target that writes the source copy, <V>_RTL_LIST and <V>_BENCH_LIST its lists
@@ -42,7 +42,7 @@ $(1)-synth: $$($(2)_SYNTH_NEEDS) $$($(2)_SOURCE)
 	@$$($(2)_SUB) synth
 
 # the floorplan takes its pins from a routed DEF
-$(1)-place: $(1)-synth
+$(1)-place: $(1)-synth $$($(2)_PLACE_NEEDS)
 	@test -s $$($(2)_PINS_DEF) || $$(MAKE) --no-print-directory $$($(2)_PINS_TARGET)
 	@$$($(2)_SUB) place
 
