@@ -21,7 +21,8 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # 4% less standard-cell power, no more leakage, 1% less area, and the margins that a later metal
 # change starts from (setup +15 ps at SS, hold +7 ps at FF), with no more drop.
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
 max = 41.70
 
 [[goal]]
