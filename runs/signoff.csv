@@ -59,6 +59,21 @@ evenlode_rvd_metal1,setup_slack_ns,0.017974
 evenlode_rvd_metal1,synth_cells,103035
 evenlode_rvd_metal1,timed_endpoints,120746
 evenlode_rvd_metal1,wire_length_um,1.03433e+06
+evenlode_rvd_recovery,bench_preview_pixels_per_cycle,3.959
+evenlode_rvd_recovery,cell_area_um2,20109.2
+evenlode_rvd_recovery,core_area_um2,70192.6
+evenlode_rvd_recovery,die_area_um2,72563.6
+evenlode_rvd_recovery,die_aspect,1.58687
+evenlode_rvd_recovery,excepted_endpoints,4516
+evenlode_rvd_recovery,exceptions,18
+evenlode_rvd_recovery,hold_slack_ns,0.008873
+evenlode_rvd_recovery,max_delays_ns,10.952
+evenlode_rvd_recovery,period_ns,0.952
+evenlode_rvd_recovery,power_mw,138.829
+evenlode_rvd_recovery,setup_slack_ns,0.018135
+evenlode_rvd_recovery,synth_cells,103035
+evenlode_rvd_recovery,timed_endpoints,120746
+evenlode_rvd_recovery,wire_length_um,974609
 evenlode_rvd_spares,bench_preview_pixels_per_cycle,3.959
 evenlode_rvd_spares,cell_area_um2,20811.3
 evenlode_rvd_spares,core_area_um2,70192.6
