@@ -453,6 +453,102 @@ the budgets. Rows M1 to M5 were serious, M6 to M8 minor.
      - Passed. Start 58.46% (57% to 59%), 58.90% with the spares; 27,467 flops on the chains, 4
        synchronizer stages and 360 spare flops off them.
 
+Release 1.4
+-----------
+
+The plan's section on power and area recovery was reviewed, with the requirements, the 1.3 records,
+the flow settings and the kit's Liberty, by a reviewer who had no part in it, for faults in
+ordinary operation, at limits and mode changes, and against the budgets. Rows P1 to P5 were
+serious, P6 to P8 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 22 22 27
+
+   * - Row
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - P1
+     - A link's two flops mostly share their tree, so ordering chains by clock arrival alone gives
+       back little: the slack of the worst links goes to the scan input's hold time, the
+       uncertainty and the margin.
+     - Links are ordered by place and clock arrival, counting the early-late spread at the last
+       tree pin the two flops share, and judged by hold at FF; the goal is on all hold cells.
+     - The census before and after; the step's own link count; scan shift through the 16 chains
+       on the routed netlist; shift-mode hold at FF in sign-off
+     - The census of 1.3.1 counts 2,646 hold cells on scan inputs (R19). On the tree stage the
+       links needing repair fell from 1,834 to 201 (R25); scan inputs carry 157 hold cells in R26
+       and 940 in R28, where the margins rose to 12 ps. Scan shift passed through all 16 chains
+       on R28's routed netlist (``make recovery-own-checks``). Sign-off of R28's layout (R29) read
+       shift-mode hold +8.9 ps at FF and shift setup +4.04 ns at SS.
+   * - P2
+     - The hold margin is kept, not surplus, and floors of +13 ps setup and +5 ps hold would let a
+       later metal change end at +8 ps and 0 ps; the routed stage repairs to 2 ps only.
+     - Goals of +15 ps setup at SS and +7 ps hold at FF; margins set by stage from the tail of the
+       per-endpoint change from each stage's view to sign-off's.
+     - The goals of ``signoff/evenlode_rvd_recovery.toml``; the drift table (``make
+       metal1-drift``)
+     - The table (R19) gives the tail: hold at FF changes by up to 48 ps from the placement view,
+       21 ps from global routes and 4.7 ps from the router's extraction. With margins of 10 and
+       8 ps, sign-off read +5.8 ps at FF on R27; with 12 and 12 ps (R28) sign-off
+       read +8.9 ps of hold at FF and +18.1 ps of setup at SS (R29), and both goals held.
+   * - P3
+     - The flow reads setup about 9 ps below sign-off before routing, so a floor judged there
+       stops every swap, and a swap after hold repair slows paths that the hold cells were sized
+       for.
+     - Recovery after each setup repair and before each hold repair, to a floor per stage: the
+       sign-off floor less the stage's offset from sign-off, taken at the tail per endpoint.
+     - The census's threshold table and hold-cell count at each run; the leakage goal
+     - The tool's own power recovery changed nothing; the project's recovery by slack bands
+       returned 5,864 and 3,752 cells to RVT in R23 and took SLVT cells from 9,026 to 5,139 with
+       its second pass (R27). Threshold is the main cause of hold cells in 1 chain of R28.
+       Leakage on the workload was 2.466 mW against the goal of 2.498 mW (R29); the
+       standard cells' share fell from 0.178 to 0.145 mW.
+   * - P4
+     - The level rules pass release 1.1's copy, so a 1.4 built through them would carry ID
+       0x52564401 and wrapping counters.
+     - The source copy, its lists, the pin DEF and CI needs are variables of a level; 1.4 reads
+       the 1.3.1 copy and ``signoff/function_1_3_1.toml``.
+     - Equivalence with the 1.3.1 patched RTL; the 1.3.1 bench and its gate-level runs in
+       sign-off; the release hashes of 1.2 and 1.3
+     - The routed 1.4 netlist equals the 1.3.1 patched RTL at 2,923 compare points (R28, ``make
+       recovery-equivalence``). The 1.0 to 1.3.1 DEFs rebuild to their held hashes with the
+       changed rules (``make release-databases``). The twelve runs of the
+       1.3.1 bench and their 24 gate-level runs passed in R29.
+   * - P5
+     - Thousands of delay cells could fail routing, and HB4xp67 adds 88 ps at SS, more than many
+       paths can spare.
+     - A routed trial first; HB3xp67 and HB4xp67 only where setup at SS covers them; BUFx2 stays
+       the fallback.
+     - The trial's record (R21); sign-off routing and slack
+     - The trial routed with no router or antenna violation; 4,535 HB1xp67, 688 HB2xp67, 174
+       HB3xp67, 19 HB4xp67 and 11 buffers (R21). Sign-off's routing check passed on
+       R28's layout with no violation, open or short, with 1,699 HB1xp67, 89 HB2xp67, 45 HB3xp67,
+       52 HB4xp67 and 10 buffers, and setup +18.1 ps at SS (R29).
+   * - P6
+     - The stitch cannot run again after the tree: it expects a tie on ``scan_out`` and removes
+       unloaded buffers and inverters, the open-output spares among them.
+     - The ordering is a step of its own that removes no spare and fails if their count changes;
+       the spare check runs on the final DEF.
+     - The step's own checks; ``make check-spares`` on R28
+     - The step kept all 2,548 spare cells (R25 to R28) and failed once on a bad input that put a
+       spare buffer on a changing link (2,520 before, 2,519 after, on the 1.3 tree database). The
+       spare check passed on R28: 182 clusters, reach at most 13.57 um, 27,467 flops on the
+       chains, 364 spare flops and 4 synchronizer stages off them.
+   * - P7
+     - The scan-input goal had no 1.3 figure.
+     - The census gives it.
+     - The census of 1.3.1 (R19)
+     - 2,646 of 7,176 hold cells end on scan inputs; 3,910 on SRAM inputs.
+   * - P8
+     - The base could be taken for a new function.
+     - ID stays 0x52564402; the integration notes say what differs.
+     - The design description of 1.3.1 in sign-off; ``doc/integration.rst``, section Release 1.4
+     - Done: sign-off reads the 1.3.1 design description; chain order, clock arrival, tree and
+       power differ from 1.3.1.
+
 Sources
 -------
 

@@ -212,6 +212,67 @@ section Release 1.3.1). Firmware can tell the metal revision from the base by ID
 * ``doc/metal1_change.png`` (``make metal1-picture-change``) shows the spares taken, labelled by cluster,
   and the 13 routed nets, highlighted, in a window of 36 x 107 um at the die's west edge.
 
+Release 1.4
+-----------
+
+Release 1.4 is the next full-mask base of the 1.05 GHz part: the function of release 1.3.1
+(DROPPED and EMPTY saturate, ID 0x52564402) built anew from synthesis to GDS at 0.952 ns with
+fewer hold cells, less cell area and less power (level ``evenlode_rvd_recovery``, sign-off
+configuration ``signoff/evenlode_rvd_recovery.toml``, built by ``make recovery-gds``). It takes
+the place of release 1.3.1 on the chip. Firmware sees release 1.3.1: the same registers, the same
+saturating counters and the same ID, so it cannot tell the two apart by ID. The figures below
+come from its first recorded sign-off run (R29), which passed every check but the goals check,
+whose power goal was written in a form the check could not read; the release run is still to
+come, so the views are not yet those of a released part.
+
+What stays: ports, pin shapes and order, outline and keep-out (compared with the 1.3.1 routed DEF
+in its ``[frozen]`` table), the M7 feed points (release 1.1's power sources), the port budgets, the
+ring clock, the shift mode, the constraints and the function.
+
+What changes for the chip:
+
+* The tree is built anew, with BUFx6f leaves and the SRAM clocks two tree levels above their
+  launching registers, so the mean clock arrival at the port registers moves (R29 sign-off):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - ``clk`` mean arrival, 1.4 (ps)
+       - ``ring_clk`` mean arrival, 1.4 (ps)
+       - ``clk``, release 1.3.1 (R17, ps)
+     * - SS
+       - 332.0
+       - 233.6
+       - 338.9
+     * - TT
+       - 251.6
+       - 180.5
+       - 261.2
+     * - FF
+       - 206.8
+       - 150.8
+       - 217.0
+
+  The 296 ``clk`` port registers lie within 18.3 ps of the mean at SS; the clock skew is
+  44.1 ps and the largest clock slew 34.5 ps at TT.
+* Power on the workload is 138.8 mW at TT (R29; 1.3.1: 143.3 mW), 38.97 mW of it in the
+  standard cells (1.3.1: 43.44 mW) and 2.466 mW leakage. The static drop is 2.549% (1.3.1:
+  2.666%).
+* The scan chains keep their members, lengths and ports (chains 0 to 6 hold 1,753 flops, 7 to 14
+  hold 1,752, chain 15 on ``ring_clk`` 1,180), but the order within each chain is new, so test
+  patterns must be generated again for 1.4 (order in ``build/recovery/layout/scan_chains.tsv``).
+  Chains 0 to 6 end inverted at ``scan_out`` and 7 to 15 true.
+* The block carries 182 spare clusters of the 1.3 kind (2,548 cells, 305.2 um2); every flop of the
+  function lies within 15 um of a cluster centre (at most 13.57 um). Their map is a hand-off view
+  (``evenlode_rvd_spares.tsv`` in ``build/recovery/layout/handoff``), and a later metal change
+  starts from the 1.4 DEF and this map, not from 1.3's.
+* Hold repair uses the delay cells HB1xp67 to HB4xp67: 1,895 hold cells in the final DEF,
+  against 7,176 buffers in 1.3.1.
+* ``make handoff`` writes the views in ``build/recovery/layout/handoff``. The picture
+  ``doc/units_recovery.png`` shows the placed units with the spare clusters, and
+  ``doc/tree_recovery.png`` the tree's cells by level (``make recovery-pictures``).
+
 Views
 -----
 

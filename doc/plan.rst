@@ -642,3 +642,47 @@ nets and changed the masks of M2, M3, M4, V1, V2 and V3 (R15). Its first whole s
 failed routing on cut shorts where new branches met old vias on the joined pins, and on two M4
 stubs left as bare via landings; the stage as described above (R17) routed the same change again,
 with one branch moved to its net's driver pin, and the masks of the same six layers changed.
+
+Power and area recovery (release 1.4)
+-------------------------------------
+
+Release 1.4 is the next full-mask base of the 1.05 GHz part: the 1.3.1 patched RTL, unchanged,
+built anew from synthesis to GDS at 0.952 ns as the level ``evenlode_rvd_recovery`` in
+``build/recovery``. The level rules read a level's source copy, lists, pin DEF and CI needs as
+variables (``flow/level.mk``), so 1.4 reads ``build/metal1/src`` with its design description and
+bench, while 1.2 and 1.3 keep rebuilding the DEFs of R11 and R13. The floorplan restores the pins
+of the signed-off 1.3.1 DEF, and the level refuses to start from a 1.3.1 DEF whose hash differs
+from R17's (``make recovery-held``). Spare cells, their grid, check and map are those of 1.3.
+
+The flow differs from 1.3's in five places, each from a cause that the hold-cell census
+(``make census``, ``scripts/hold_census.tcl`` and ``scripts/hold_census.py``) showed in the 1.3.1
+database, in this order:
+
+* Hold repair alone may use the delay cells HB1xp67 to HB4xp67 in RVT (``hold_cells``). They stay
+  barred from synthesis, the tree and setup repair; the flow lifts the bar for each hold repair and
+  sets it again after. The repair takes HB3xp67 and HB4xp67 only where setup at SS covers them,
+  and BUFx2 or BUFx4 where no delay cell fits.
+* After each setup repair before the routed stage, cells on timed data paths go back to RVT, and
+  SLVT cells to LVT, in bands of falling setup slack above a floor (``recover_thresholds``): 10.2 ps
+  after the tree and 17.8 ps on global routes, the sign-off floor of 15 ps less each view's largest
+  offset from sign-off per endpoint. A cell whose slack falls under the floor goes back.
+* The scan links are ordered again once the tree stands (stage ``4_2_scan_order``,
+  ``flow/scan_order.tcl``), by place and clock arrival at FF, within each chain's members, ports
+  and scan_out buffer. A link whose capture register is clocked later than its launch register by
+  more than the launch register's room at FF costs hold cells, so such links are avoided, with
+  the wire kept near the stitch's sweep. The step removes no cell and fails if a chain, its
+  polarity or the count of spare cells changes; the spare check runs on the final DEF after it.
+* Hold margins are set by stage from the tail of the change of hold slack per endpoint between
+  the stage's view and sign-off's (``make metal1-drift``): none after the tree, whose placement
+  view scatters by up to 48 ps, and 12 ps on global routes and on the routed database, the 7 ps
+  floor plus the largest change of the router's extraction from sign-off's (4.7 ps). Each hold
+  repair mends only the ends under its margin.
+* The tree's leaves are BUFx6f, and each SRAM clock pin hangs on a copy of the tree buffer two
+  levels above the leaf of its nearest launching register, so that the SRAM takes its inputs a
+  stage earlier than its registers and meets its 50 ps of hold from the clock rather than from
+  delay cells. Clock gates placed at their registers before the tree and other leaf sizes and
+  cluster sizes were measured and did worse.
+
+The census fails above 3,588 hold cells on the final DEF (half of release 1.3's 7,176). The
+level's own checks are those of 1.3 with the census, and CI builds it through detailed routing
+after the 1.3.1 change.

@@ -178,3 +178,102 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,811
+   * - R19 census and drift of release 1.3.1
+     - 5cf7d82 to ff6bb2f
+     - census and slack views of the held database (read only)
+     - +17.5 (sign-off view, SS)
+     - 0
+     - +7.7 (sign-off view, FF)
+     - 0
+     - 0
+     - 20,811
+   * - R20 release 1.4, 1.3 flow
+     - 6cd871c
+     - GDS, census
+     - +30 (router RC, SS)
+     - 0
+     - +4 (router RC, FF)
+     - 0
+     - 0
+     - 20,553
+   * - R21 release 1.4, delay cells
+     - da28fd3
+     - GDS, census
+     - +12 (router RC, SS)
+     - 0
+     - +4 (router RC, FF)
+     - 0
+     - 0
+     - 20,375
+   * - R22 release 1.4, SRAM clock trial
+     - da28fd3 and a local setting
+     - GDS, census, sign-off power only (40.40 mW cells)
+     - +13 (router RC, SS)
+     - 0
+     - +5 (router RC, FF)
+     - 0
+     - 0
+     - 20,313
+   * - R23 release 1.4, threshold recovery
+     - 575eeea
+     - GDS, census
+     - +15 (router RC, SS)
+     - 0
+     - +7 (router RC, FF)
+     - 0
+     - 0
+     - 20,358
+   * - R24 release 1.4, margins trial
+     - 575eeea and local settings
+     - GDS, not kept (9,519 hold cells)
+     - +4 (router RC, SS)
+     - 0
+     - +15 (router RC, FF)
+     - 0
+     - 0
+     - -
+   * - R25 release 1.4, scan order
+     - 8c6b761 and local settings
+     - routed stage, stopped
+     - +7 (router RC, SS)
+     - 0
+     - +11 (router RC, FF)
+     - 0
+     - 0
+     - -
+   * - R26 release 1.4, margins
+     - 335e689
+     - GDS, census
+     - +12 (router RC, SS)
+     - 0
+     - +8 (router RC, FF)
+     - 0
+     - 0
+     - 20,186
+   * - R27 release 1.4, tree
+     - c38bfe2
+     - GDS, own checks, sign-off slack only
+     - +19.1 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - 20,051
+   * - R28 release 1.4, margins 12 ps
+     - 0d38cab
+     - GDS, own checks
+     - +12 (router RC, SS)
+     - 0
+     - +12 (router RC, FF)
+     - 0
+     - 0
+     - 20,109
+   * - R29 release 1.4, record
+     - 0d38cab
+     - GDS, whole sign-off, FAIL (goals: the power goal's form)
+     - +18.1 (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 0
+     - 0
+     - 20,109

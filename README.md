@@ -6,8 +6,9 @@ sends a full-resolution RGB preview, four 30-bit pixels per beat, on a 128-bit A
 registers sit on the chip's register ring, on a clock of their own. The block is one flat level,
 `evenlode_rvd`, in ASAP7 with the metal stack cut to M1 to M7, at 1.05 GHz, and as a 1.15 GHz speed
 grade (level `evenlode_rvd_1150`). Release 1.3 is the 1.05 GHz tape-out base with spare cells
-(level `evenlode_rvd_spares`), and release 1.3.1 a first change on its metal layers (level
-`evenlode_rvd_metal1`).
+(level `evenlode_rvd_spares`), release 1.3.1 a first change on its metal layers (level
+`evenlode_rvd_metal1`), and release 1.4 the next base, the 1.3.1 function built anew with fewer
+hold cells, less cell area and less power (level `evenlode_rvd_recovery`).
 
 ![Placed units](doc/units.png)
 
@@ -20,9 +21,26 @@ The routed 1.15 GHz grade is in `doc/layout_1150.png` (`make g1150-picture`) and
 map in `doc/ir_1150.png` (`make g1150-picture-ir`). The placed units of release 1.3 with its 180
 spare clusters in black are in `doc/units_spares.png` (`make spares-picture-units`), and the
 1.3.1 change, its spares labelled and its 13 routed nets highlighted in the north-west of the die,
-in `doc/metal1_change.png` (`make metal1-picture-change`).
+in `doc/metal1_change.png` (`make metal1-picture-change`). The placed units of release 1.4 with
+its 182 spare clusters are in `doc/units_recovery.png`, and its tree's cells by level in
+`doc/tree_recovery.png` (`make recovery-pictures`).
 
 ## Status
+
+Release 1.4 is the next full-mask base of the 1.05 GHz part: the 1.3.1 patched RTL, unchanged,
+built anew from synthesis to GDS at 0.952 ns as the level `evenlode_rvd_recovery`
+(`signoff/evenlode_rvd_recovery.toml`, built by `make recovery-gds`), in the place of release
+1.3.1 (outline, pin shapes, pin order, keep-out and feed points are 1.3.1's; same function and
+ID). What differs from 1.3 and 1.3.1: hold repair with delay cells that only it may use,
+threshold recovery after each setup repair, scan links re-ordered after the tree, hold margins
+set from the per-endpoint change of slack to sign-off, and a tree with BUFx6f leaves and the SRAM
+clocks two levels up; so the tree, chain order, clock arrival, power and drop are new
+(`doc/integration.rst`, section Release 1.4). It has 1,895 hold cells against 1.3.1's 7,176,
+20,109.2 um2 of cells against 20,811.3 and 38.97 mW of standard-cell power on the workload
+against 43.44 mW. Its recorded sign-off run (R29, `--record`, on the layout of commit 0d38cab)
+ended in SIGNOFF FAIL with 28 checks passed: every check but goals passed, and the goals check failed only because the standard-cell power goal was written as a bare formula, which it could not read; the ten other goals held, and the run's own figures give 38.97 mW against the goal of 41.70 mW. The configuration now names the figure with its formula (commit 0e2c8f7), and the recorded run must be made again. The run under the release bars from a clean checkout, the 1.4 DEF's hash
+in `runs/release_defs.sha256` and the tag are still to come. The 1.4 figures below are R29's;
+records are in `runs/r19_release_1_4.rst`.
 
 Release 1.3 is the tape-out base of the 1.05 GHz part: the function of release 1.1 built anew from
 synthesis to GDS at 0.952 ns with 180 clusters of spare cells, as the level `evenlode_rvd_spares`
@@ -80,9 +98,10 @@ are R07's, the recorded run, which R08 matched; R08 alone had the twelve bench r
 
 Release 1.0 is commit 9d72ba3 (tag `v1.0`), signed off under the release bars in run R06. Its RTL
 is unchanged and `make final` still rebuilds its database with the same DEF as R06's, and
-`make eco1-layout` the 1.1 database with R07's; `make signoff` compares these, the 1.2 DEF (R11)
-and the 1.3 DEF (R13) with the hashes in `runs/release_defs.sha256`. The 1.1 flow starts from the
-1.0 database, and 1.3.1 from the 1.3 database.
+`make eco1-layout` the 1.1 database with R07's; `make signoff` compares these, the 1.2 DEF (R11),
+the 1.3 DEF (R13) and the 1.3.1 DEF (R17) with the hashes in `runs/release_defs.sha256`. The 1.1
+flow starts from the 1.0 database, 1.3.1 from the 1.3 database, and 1.4 takes its pins and its
+frozen table from the 1.3.1 database.
 
 ### RTL freeze
 
@@ -94,32 +113,33 @@ which make applies to a copy under `build/eco1/src`, and release 1.3.1 only thro
 
 ## Targets and results
 
-| Target | Limit | Release 1.3.1 (R17) | Release 1.3 (R13) | Release 1.2 (R11) | Release 1.1 (R07) | Release 1.0 (R06) | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns; 0.869 ns for 1.2 | +18.0 ps at 0.952 ns (paths through the change +13.9 ps or more with the router's extraction) | +18.0 ps at 0.952 ns | setup slack +21.2 ps at 0.869 ns | +17.6 ps at 0.952 ns | +17.6 ps | sign-off slack |
-| Hold at SS, TT and FF | 0 ps | +24.3, +13.9 and +7.7 ps | +24.3, +13.9 and +7.7 ps | +20.6, +15.1 and +8.2 ps | +25.9, +13.7 and +7.4 ps | the same as 1.1 | sign-off slack |
-| Scan shift at 100 MHz | 10 ns | +3.98 ns | +3.98 ns | setup slack +3.93 ns at SS | +3.94 ns | +4.04 ns | sign-off slack |
-| Stream and preview port budgets | 380 and 475 ps; 40% and 50% of the period for 1.2 | met | met | met (347.6 and 434.5 ps) | met | met | sign-off sdc, slack |
-| Static IR drop per rail | at most 3% (1.2: SRAM figures scaled by 1.15 / 1.05) | 2.61% (VDD), 2.67% (VSS) | 2.61% (VDD), 2.67% (VSS) | 2.80% (VDD), 2.85% (VSS) | 2.59%, 2.62% | the same as 1.1 | sign-off ir |
-| Port registers against the mean clock arrival | within 30 ps | 12.5 ps (`clk`, mean 338.9 ps at SS) | 12.5 ps (`clk`, mean 338.9 ps at SS) | 17.2 ps (`clk`, mean 319.5 ps at SS) | 15.7 ps (mean 358.3 ps) | 15.7 ps | sign-off clocks, own check |
-| SLVT share of cells | at most 32% | 7.5% | 7.5% | 11.1% | 5.5% | 5.5% | own check |
-| M6 and M7 strap track share | at most 30% each | 23.4% and 3.0% | 23.4% and 3.0% | 23.4% and 3.0% | 23.4% and 3.0% | the same | own check |
-| Supply feed points on their own straps | all | 79 of 79 | 79 of 79 on 1.1's points | 79 of 79 on 1.1's points | 79 of 79 | 79 of 79 | own check |
-| Shapes on M8, M9, V7, V8, V9 and Pad | 0 | 0 on each | 0 on each | 0 on each | 0 on each | 0 on each | own check on the GDS |
-| Preview throughput, sustained workload | at least 3.8 pixels per cycle | 3.959 | 3.959 | 3.959 (4.56 Gpixel/s) | 3.959 (4.16 Gpixel/s) | 3.959 | sign-off bench |
-| All 18 SRAMs at full size | 21,471 um2 | the same | 21,471.5 um2 | 21,471.5 um2 | the same | the same | sign-off goals |
-| Die area and aspect | at most 74,000 um2, 1.52 to 1.68 | the same (1.3's outline) | 72,563.6 um2, 1.587 (1.1's outline) | 72,563.6 um2, 1.587 (1.1's outline) | the same | the same | sign-off goals, frozen |
-| Keep-out, 30 x 30 um at the south-east corner | empty on every layer | empty | empty | empty | empty | empty | own check |
-| DRC and LVS | no error beyond a stock block's | pass | pass | pass | pass | pass | sign-off drc, lvs |
-| Routing on M1 to M7 | no open, short or violation | pass, 0 violations, 0 opens, 0 shorts | pass, 0 router violations | pass, 0 router violations | pass | pass | sign-off routing |
-| Testbench | every run passes | twelve runs of the patched bench and its gate-level runs, with the DROPPED test; the EMPTY test on the RTL | twelve runs and the gate-level runs | twelve runs and the gate-level runs | eleven; twelve in R08 | eleven | sign-off bench, gatesim |
-| Four-state reset, routed netlist | no unknown control output | pass at pin skews -40, -10, 0, +10 ns | pass at the same skews | pass at pin skews -40, -10, 0, +10 ns | pass at the same skews | fails (listed) | own check |
-| Coverage | per the limits | 99.6% of lines, 99.2% of branches | 99.6% of lines, 99.2% of branches | 99.6% of lines, 99.2% of branches | 99.6%, 99.0% | the same as 1.1 | sign-off coverage |
-| Mutants | per the limits | 96.7% of all, 95% of control | 96.7% of all, 95% of control | 96.7% of all, 95% of control | 93.3%, 95%; 96.7% and 95% in R08 | 96.7%, 95% | sign-off mutants |
-| Power on the workload | reported | 143.3 mW (leakage 2.50 mW) | 143.3 mW (leakage 2.50 mW) | 153.9 mW | 141.8 mW | 141.8 mW | sign-off power |
-| Cells | about 78,000 planned, corrected to about 103,000 | the same cells as 1.3: 121,838 placed, 20,811.3 um2 | 121,838 placed (2,520 spare), 102,953 synthesized | 118,166 placed, 103,748 synthesized | 118,004, 102,953 | 117,990, 102,967 | sign-off size, placement |
-| Spare cells | clusters of the plan, every flop within 15 um | 5 spares and 1 tie used, in 4 clusters | 180 clusters, 2,520 cells, 301.8 um2; reach at most 13.24 um, gap 18.7 um | none | none | none | own check |
-| Masks changed against release 1.3 | M1 to M4 and V1 to V3 only | M2, M3, M4, V1, V2, V3 | - | - | - | - | own check on the GDS, sign-off frozen |
+| Target | Limit | Release 1.4 (R29) | Release 1.3.1 (R17) | Release 1.3 (R13) | Release 1.2 (R11) | Release 1.1 (R07) | Release 1.0 (R06) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 0.952 ns; 0.869 ns for 1.2 | +18.1 ps at 0.952 ns | +18.0 ps at 0.952 ns (paths through the change +13.9 ps or more with the router's extraction) | +18.0 ps at 0.952 ns | setup slack +21.2 ps at 0.869 ns | +17.6 ps at 0.952 ns | +17.6 ps | sign-off slack |
+| Hold at SS, TT and FF | 0 ps | +29.1, +19.4 and +8.9 ps | +24.3, +13.9 and +7.7 ps | +24.3, +13.9 and +7.7 ps | +20.6, +15.1 and +8.2 ps | +25.9, +13.7 and +7.4 ps | the same as 1.1 | sign-off slack |
+| Scan shift at 100 MHz | 10 ns | +4.04 ns | +3.98 ns | +3.98 ns | setup slack +3.93 ns at SS | +3.94 ns | +4.04 ns | sign-off slack |
+| Stream and preview port budgets | 380 and 475 ps; 40% and 50% of the period for 1.2 | met | met | met | met (347.6 and 434.5 ps) | met | met | sign-off sdc, slack |
+| Static IR drop per rail | at most 3% (1.2: SRAM figures scaled by 1.15 / 1.05) | 2.55% (VDD), 2.54% (VSS) | 2.61% (VDD), 2.67% (VSS) | 2.61% (VDD), 2.67% (VSS) | 2.80% (VDD), 2.85% (VSS) | 2.59%, 2.62% | the same as 1.1 | sign-off ir |
+| Port registers against the mean clock arrival | within 30 ps | 18.3 ps (`clk`, mean 332.0 ps at SS) | 12.5 ps (`clk`, mean 338.9 ps at SS) | 12.5 ps (`clk`, mean 338.9 ps at SS) | 17.2 ps (`clk`, mean 319.5 ps at SS) | 15.7 ps (mean 358.3 ps) | 15.7 ps | sign-off clocks, own check |
+| SLVT share of cells | at most 32% | 4.5% | 7.5% | 7.5% | 11.1% | 5.5% | 5.5% | own check |
+| M6 and M7 strap track share | at most 30% each | 23.4% and 3.0% | 23.4% and 3.0% | 23.4% and 3.0% | 23.4% and 3.0% | 23.4% and 3.0% | the same | own check |
+| Supply feed points on their own straps | all | 79 of 79 on 1.1's points | 79 of 79 | 79 of 79 on 1.1's points | 79 of 79 on 1.1's points | 79 of 79 | 79 of 79 | own check |
+| Shapes on M8, M9, V7, V8, V9 and Pad | 0 | 0 on each | 0 on each | 0 on each | 0 on each | 0 on each | 0 on each | own check on the GDS |
+| Preview throughput, sustained workload | at least 3.8 pixels per cycle | 3.959 | 3.959 | 3.959 | 3.959 (4.56 Gpixel/s) | 3.959 (4.16 Gpixel/s) | 3.959 | sign-off bench |
+| All 18 SRAMs at full size | 21,471 um2 | 21,471.5 um2 | the same | 21,471.5 um2 | 21,471.5 um2 | the same | the same | sign-off goals |
+| Die area and aspect | at most 74,000 um2, 1.52 to 1.68 | the same (1.3.1's outline) | the same (1.3's outline) | 72,563.6 um2, 1.587 (1.1's outline) | 72,563.6 um2, 1.587 (1.1's outline) | the same | the same | sign-off goals, frozen |
+| Keep-out, 30 x 30 um at the south-east corner | empty on every layer | empty | empty | empty | empty | empty | empty | own check |
+| DRC and LVS | no error beyond a stock block's | pass | pass | pass | pass | pass | pass | sign-off drc, lvs |
+| Routing on M1 to M7 | no open, short or violation | pass, 0 violations, 0 opens, 0 shorts | pass, 0 violations, 0 opens, 0 shorts | pass, 0 router violations | pass, 0 router violations | pass | pass | sign-off routing |
+| Testbench | every run passes | the twelve runs of the 1.3.1 bench and their gate-level runs, with the DROPPED test; the EMPTY test on the RTL | twelve runs of the patched bench and its gate-level runs, with the DROPPED test; the EMPTY test on the RTL | twelve runs and the gate-level runs | twelve runs and the gate-level runs | eleven; twelve in R08 | eleven | sign-off bench, gatesim |
+| Four-state reset, routed netlist | no unknown control output | pass at pin skews -40, -10, 0, +10 ns | pass at pin skews -40, -10, 0, +10 ns | pass at the same skews | pass at pin skews -40, -10, 0, +10 ns | pass at the same skews | fails (listed) | own check |
+| Coverage | per the limits | 99.6% of lines, 99.2% of branches | 99.6% of lines, 99.2% of branches | 99.6% of lines, 99.2% of branches | 99.6% of lines, 99.2% of branches | 99.6%, 99.0% | the same as 1.1 | sign-off coverage |
+| Mutants | per the limits | 96.7% of all, 95% of control | 96.7% of all, 95% of control | 96.7% of all, 95% of control | 96.7% of all, 95% of control | 93.3%, 95%; 96.7% and 95% in R08 | 96.7%, 95% | sign-off mutants |
+| Power on the workload | reported | 138.8 mW (leakage 2.47 mW; 38.97 mW in the standard cells) | 143.3 mW (leakage 2.50 mW) | 143.3 mW (leakage 2.50 mW) | 153.9 mW | 141.8 mW | 141.8 mW | sign-off power |
+| Cells | about 78,000 planned, corrected to about 103,000 | 115,416 placed (2,548 spare), 103,035 synthesized, 20,109.2 um2 | the same cells as 1.3: 121,838 placed, 20,811.3 um2 | 121,838 placed (2,520 spare), 102,953 synthesized | 118,166 placed, 103,748 synthesized | 118,004, 102,953 | 117,990, 102,967 | sign-off size, placement |
+| Hold cells in the final DEF | at most 3,588 for 1.4 | 1,895 (115.6 um2) | 7,176 (582.3 um2) | 7,176 | - | - | - | own census |
+| Spare cells | clusters of the plan, every flop within 15 um | 182 clusters, 2,548 cells, 305.2 um2; reach at most 13.57 um, gap 18.9 um | 5 spares and 1 tie used, in 4 clusters | 180 clusters, 2,520 cells, 301.8 um2; reach at most 13.24 um, gap 18.7 um | none | none | none | own check |
+| Masks changed against release 1.3 | M1 to M4 and V1 to V3 only | all (a new base) | M2, M3, M4, V1, V2, V3 | - | - | - | - | own check on the GDS, sign-off frozen |
 
 The ECO's own targets, as goals of its sign-off configuration, all held in R07: at most 60 cells
 added (20), at most 10 removed (6), at most 2,000 nets rerouted (78), setup at SS and hold at FF no
@@ -150,10 +170,29 @@ flops of the function on the chains with the spare flops as a class of their own
 (`make spares-own-checks`), the review rows M1 to M8, and its sign-off (R13, R14). For release
 1.3.1: the specification, the RTL and test patches with the DROPPED and EMPTY saturation tests, the
 patch derivation onto spares, the metal-only ECO stage, the mask list (`make mask-diff`), its
-own checks (`make metal1-own-checks`), and its sign-off (R17, R18).
+own checks (`make metal1-own-checks`), and its sign-off (R17, R18). For release 1.4: the level
+rules with the source copy as a level variable, the held 1.3.1 DEF (its hash in
+`runs/release_defs.sha256`, checked by `make signoff` and before the 1.4 placement), the
+hold-cell census with tree power by level and leakage by threshold (`make census`, fails above
+3,588 on the 1.4 final DEF and, in `make negative-census`, on the 1.3 DEF), the per-endpoint change
+of slack from each stage's view to sign-off's (`make metal1-drift`), the five flow changes with the
+census before and after each, the own checks (`make recovery-own-checks`), the hand-off views and
+pictures, review rows P1 to P8, and the recorded sign-off run (R29).
 
 Open, and listed:
 
+- Release 1.4 is not yet released: the run under the release bars from a clean checkout (with
+  `make signoff-1.4`), its DEF's hash in `runs/release_defs.sha256` and the tag `v1.4` remain.
+- The flow's tree-stage and global-route figures of tree power are the tool's estimate with
+  default activity, 1.4 to 1.7 times the workload's; only sign-off's power check prices the tree
+  on the workload (R19 and R29).
+- Clock gates placed at their registers before the tree were measured and not used; the tree
+  still clocks 96.2% of the register pins through 2,551 gates placed by placement.
+- CI takes about CI_MINUTES minutes, against the 40 aimed at: release 1.4 places only once
+  1.0, 1.3 and the 1.3.1 change are built, and its threshold recovery takes about four minutes at
+  each of two stages.
+- `duplicates` finds the chain report of the scan ordering step like the stitch's, and the
+  drift table's clock-layer lines like the routing stage's; both left.
 - The EMPTY saturation test runs on the RTL only (review row M1); gate simulation, coverage and
   mutants never reach EMPTY's saturated state, which rests on equivalence.
 - Two cuts of 1.3.1 leave the upper part of the cut branch (from M5 up, with the M4 wire under its
@@ -192,12 +231,12 @@ The project needs the ASAP7 kit and the flow scripts in `$FLOW_HOME`, the tools 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, the testbench, coverage and mutants of 1.0 and 1.1, the flow through detailed routing, the early sign-off on the placed design, the slack gate, equivalence, the 1.1 ECO with its equivalence and four-state reset, the 1.2 grade and the 1.3 base through detailed routing with their early sign-off, slack gate, equivalence, floorplan, scan, feed-point (and spare-grid) checks, the 1.3.1 ECO stage with its equivalence, spare check and the DROPPED test on the RTL, and the mutant proofs |
+| `make ci` | The test command: model checks, the testbench, coverage and mutants of 1.0 and 1.1, the flow through detailed routing, the early sign-off on the placed design, the slack gate, equivalence, the 1.1 ECO with its equivalence and four-state reset, the 1.2 grade and the 1.3 base through detailed routing with their early sign-off, slack gate, equivalence, floorplan, scan, feed-point (and spare-grid) checks, the 1.3.1 ECO stage with its equivalence, spare check and the DROPPED test on the RTL, release 1.4 through detailed routing with its early sign-off, slack gate, census, spare, scan, feed-point and equivalence checks, and the mutant proofs |
 | `make bench` | The testbench in the simulator |
 | `make synth`, `make place`, `make final`, `make gds` | The flow, stage by stage; each stage reruns only when its inputs change |
 | `make own-checks` | The project's own checks on the final layout |
 | `make check-negatives` | Each own check on a bad input, where it must fail (about 20 minutes) |
-| `make signoff` | Every level from a clean checkout to GDS, the 1.0, 1.1, 1.2 and 1.3 DEFs held to the hashes of R06, R07, R11 and R13, then each level's own checks and whole sign-off run, one level after the other (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-1.3`, `signoff-1.3.1` run one level; `SIGNOFF_FLAGS=--record` writes the record, `--release` applies the release bars, which compare with it) |
+| `make signoff` | Every level from a clean checkout to GDS, the 1.0, 1.1, 1.2, 1.3 and 1.3.1 DEFs held to the hashes of R06, R07, R11, R13 and R17, then each level's own checks and whole sign-off run, one level after the other (`make signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-1.3`, `signoff-1.3.1`, `signoff-1.4` run one level; `SIGNOFF_FLAGS=--record` writes the record, `--release` applies the release bars, which compare with it) |
 | `make eco1-layout`, `make eco1-gds` | Release 1.1: the patched copy, its synthesis and the ECO stage on the routed 1.0 database |
 | `make eco1-bench`, `make eco1-own-checks`, `make eco1-signoff` | The testbench, the own checks and the whole sign-off of release 1.1 |
 | `make g1150-final`, `make g1150-gds`, `make g1150-own-checks` | Release 1.2: the grade's layout in `build/1150`, its GDS and its own checks |
@@ -205,6 +244,8 @@ The project needs the ASAP7 kit and the flow scripts in `$FLOW_HOME`, the tools 
 | `make metal1-layout`, `make metal1-gds`, `make metal1-own-checks`, `make metal1-signoff-run` | Release 1.3.1: the patch onto spares and the metal-only ECO stage on the held 1.3 database, its GDS, own checks and whole sign-off |
 | `make metal1-bench`, `make metal1-empty-saturation`, `make metal1-changed-paths`, `make mask-diff`, `make metal1-picture-change` | The patched bench, the EMPTY saturation test (about 11 minutes), the slack of the paths through the cut pins on 1.3 and 1.3.1, the masks that differ, the picture of the change |
 | `make slack-groups`, `make g1150-picture-ir` | Worst slack by group of the grade's budget on a routed database; the drop map of a sign-off run |
+| `make recovery-gds`, `make recovery-own-checks`, `make recovery-signoff-run`, `make recovery-pictures` | Release 1.4: the base built anew with the 1.3.1 function in `build/recovery`, its own checks, whole sign-off and pictures |
+| `make census`, `make metal1-census`, `make recovery-census-stage CENSUS_AT=4_cts`, `make metal1-drift` | The hold-cell census of a layout stage (of 1.3.1's held database, of a 1.4 stage); the change of slack per endpoint from each stage's view to sign-off's |
 | `make formal-mutants` | The unit-level proofs about the surviving mutants |
 | `make handoff` | The hand-off views of every release |
 | `make picture-units picture-final` | The pictures of the placed units and the routed layout |
