@@ -37,9 +37,13 @@ set from the per-endpoint change of slack to sign-off, and a tree with BUFx6f le
 clocks two levels up; so the tree, chain order, clock arrival, power and drop are new
 (`doc/integration.rst`, section Release 1.4). It has 1,895 hold cells against 1.3.1's 7,176,
 20,109.2 um2 of cells against 20,811.3 and 38.97 mW of standard-cell power on the workload
-against 43.44 mW. Its recorded sign-off run (R29, `--record`, on the layout of commit 0d38cab)
-ended in SIGNOFF FAIL with 28 checks passed: every check but goals passed, and the goals check failed only because the standard-cell power goal was written as a bare formula, which it could not read; the ten other goals held, and the run's own figures give 38.97 mW against the goal of 41.70 mW. The configuration now names the figure with its formula (commit 0e2c8f7), and the recorded run must be made again. The run under the release bars from a clean checkout, the 1.4 DEF's hash
-in `runs/release_defs.sha256` and the tag are still to come. The 1.4 figures below are R29's;
+against 43.44 mW. Its recorded sign-off run (R29, `--record`, on the layout of commit 0d38cab) ended
+in SIGNOFF FAIL with 28 checks passed: every check but goals passed, and the goals check failed only
+because the standard-cell power goal was written as a bare formula, which it cannot read; the ten
+other goals held, and the run's own figures give 38.97 mW against the goal of 41.70 mW. The
+configuration now names the figure with its formula (commit 0e2c8f7), and the recorded run is to be
+made again on the same layout. The run under the release bars from a clean checkout, the 1.4 DEF's
+hash in `runs/release_defs.sha256` and the tag are still to come. The 1.4 figures below are R29's;
 records are in `runs/r19_release_1_4.rst`.
 
 Release 1.3 is the tape-out base of the 1.05 GHz part: the function of release 1.1 built anew from
