@@ -414,3 +414,7 @@ CENSUS_POWER=...``) gives the tree rows above; the estimate of the tool read the
 and 1.53 times higher, as on 1.3.1. Of the 1,895 hold cells, 1,033 have no deficit at FF with the
 router's extraction (cause none), the cost of the 12 ps margins; 668 serve short paths, 193 clock
 arrivals and 1 a launch threshold. 1,825 chains hold one cell and 35 two.
+
+A full CI run (``.ci/run``) in a clean clone of commit 4707183 with an empty HOME passed in 47.7
+minutes, 31 own-check steps among them, and built the same 1.4 DEF (``66ff1689…``); later commits
+change documents and a picture only.

@@ -192,11 +192,14 @@ Open, and listed:
   on the workload (R19 and R29).
 - Clock gates placed at their registers before the tree were measured and not used; the tree
   still clocks 96.2% of the register pins through 2,551 gates placed by placement.
-- CI takes about CI_MINUTES minutes, against the 40 aimed at: release 1.4 places only once
+- CI takes about 48 minutes, against the 40 aimed at: release 1.4 places only once
   1.0, 1.3 and the 1.3.1 change are built, and its threshold recovery takes about four minutes at
   each of two stages.
-- `duplicates` finds the chain report of the scan ordering step like the stitch's, and the
-  drift table's clock-layer lines like the routing stage's; both left.
+- `duplicates` finds the chain report of the scan ordering step like the stitch's, the drift
+  table's clock-layer lines like the routing stage's, and two small pairs of the same shape (the
+  variables of the 1.3 and 1.4 levels, the tree stage's reports); all left.
+- The clock skew over all registers is 44.1 ps in 1.4 (31.4 ps in 1.3), above the tree builder's
+  aim of 30 ps; the port-register window that the limits bound is 18.3 ps.
 - The EMPTY saturation test runs on the RTL only (review row M1); gate simulation, coverage and
   mutants never reach EMPTY's saturated state, which rests on equivalence.
 - Two cuts of 1.3.1 leave the upper part of the cut branch (from M5 up, with the M4 wire under its
