@@ -95,6 +95,7 @@ release-databases: tech
 	$(MAKE) g1150-gds g1150-netlist
 	$(MAKE) spares-gds spares-netlist
 	$(MAKE) metal1-gds metal1-netlist
+	$(MAKE) recovery-gds recovery-netlist
 	sha256sum -c runs/release_defs.sha256
 
 signoff-1.0: release-databases
@@ -121,7 +122,6 @@ signoff-1.3.1: release-databases
 
 # the base built anew with the 1.3.1 function, which carries its EMPTY saturation test too
 signoff-1.4: release-databases
-	$(MAKE) recovery-gds recovery-netlist
 	$(MAKE) recovery-own-checks
 	$(CHECK) metal1-empty-saturation $(MAKE) metal1-empty-saturation
 	$(MAKE) recovery-signoff-run

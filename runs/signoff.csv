@@ -61,6 +61,7 @@ evenlode_rvd_metal1,timed_endpoints,120746
 evenlode_rvd_metal1,wire_length_um,1.03433e+06
 evenlode_rvd_recovery,bench_preview_pixels_per_cycle,3.959
 evenlode_rvd_recovery,cell_area_um2,20109.2
+evenlode_rvd_recovery,cell_power_mw,38.9679
 evenlode_rvd_recovery,core_area_um2,70192.6
 evenlode_rvd_recovery,die_area_um2,72563.6
 evenlode_rvd_recovery,die_aspect,1.58687
