@@ -97,6 +97,28 @@ $(BENCH_DIR)/pass: $(STAMP_DIR)/bench.sha
 	exit $$failed
 	@touch $@
 
+# A test run alone on a copy of the design, outside the bench list: $(1) its target, $(2) the
+# folder of its log, $(3) and $(4) the RTL and bench lists, $(5) the test, $(6) further simulator
+# options, $(7) what it needs first
+define bench_alone
+.PHONY: $(1)
+
+$(1): $(2)/$(1).pass
+
+$(2)/$(1).pass: $(7) rtl/models.f
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	@start=$$$$(date +%s); log=$(2)/$(1).log; \
+	$$(SIM_RUN) --cache $(2)/cache -f $(3) -f rtl/models.f -f $(4) --top $$(BENCH_TOP) +test=$(5) $(6) \
+	  > $$$$log 2>&1; status=$$$$?; seconds=$$$$(( $$$$(date +%s) - start )); \
+	if [ $$$$status -eq 0 ] && grep -q -x 'BENCH PASS' $$$$log && ! grep -q 'BENCH FAIL' $$$$log; then \
+	  echo "bench: $(1) passed in $$$$seconds s, $$$$(grep -h -o '$(5): .*' $$$$log | tail -1)"; \
+	else \
+	  echo "bench: $(1) FAILED (exit $$$$status) after $$$$seconds s, see $$$$log"; exit 1; \
+	fi
+	@touch $$@
+endef
+
 include tools/equivalence.mk
 include flow/layout.mk
 include flow/scan.mk

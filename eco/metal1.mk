@@ -17,23 +17,12 @@ METAL1_VARS = RTL_LIST=$(METAL1_RTL_LIST) BENCH_LIST=$(METAL1_BENCH_LIST) SYNTH_
 
 metal1-src: $(METAL1_SRC)/done
 
-$(eval $(call content_stamp,metal1_src,$(METAL1_PATCHES) eco/metal1.mk,runs=$(METAL1_EXTRA_RUNS)))
+$(eval $(call content_stamp,metal1_src,$(METAL1_PATCHES) eco/metal1.mk scripts/patched_copy.py,runs=$(METAL1_EXTRA_RUNS)))
 $(STAMP_DIR)/metal1_src.sha: $(ECO1_SRC)/done
 
 $(METAL1_SRC)/done: $(STAMP_DIR)/metal1_src.sha $(ECO1_SRC)/done
-	@rm -rf $(METAL1_SRC)
-	@mkdir -p $(METAL1_SRC)
-	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(METAL1_SRC)/
-	@for patch in $(METAL1_PATCHES); do \
-	  echo "metal1: $$patch"; patch -s -p1 -d $(METAL1_SRC) < $$patch || exit 1; \
-	done
-	@sed -i 's|^$(ECO1_SRC)/|$(METAL1_SRC)/|' $(METAL1_RTL_LIST) $(METAL1_BENCH_LIST)
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d["files"] = [f.replace(sys.argv[2] + "/", sys.argv[3] + "/", 1) for f in d["files"]]; \
-	  d["bench"]["files"] = [f.replace(sys.argv[2] + "/", sys.argv[3] + "/", 1) for f in d["bench"]["files"]]; \
-	  d["bench"]["plusargs"] += ["+test=" + run for run in sys.argv[4:]]; \
-	  json.dump(d, open(sys.argv[3] + "/design.json", "w"), indent=1)' \
-	  $(ECO1_SRC)/design.json $(ECO1_SRC) $(METAL1_SRC) $(METAL1_EXTRA_RUNS)
+	@python3 scripts/patched_copy.py $(ECO1_SRC) $(METAL1_SRC) $(addprefix --patch ,$(METAL1_PATCHES)) \
+	  $(addprefix --run ,$(METAL1_EXTRA_RUNS))
 	@touch $@
 
 metal1-synth: metal1-src
@@ -44,25 +33,7 @@ metal1-bench: metal1-src
 
 # The EMPTY saturation test checks about 16.8 million output beats, far past the bench's time
 # budget, so it runs alone on the patched RTL, outside the bench list.
-METAL1_EMPTY_LOG = $(METAL1_DIR)/bench/empty_saturation.log
-
-.PHONY: metal1-empty-saturation
-
-metal1-empty-saturation: $(METAL1_DIR)/bench/empty_saturation.pass
-
-$(METAL1_DIR)/bench/empty_saturation.pass: $(METAL1_SRC)/done rtl/models.f
-	@rm -f $@
-	@mkdir -p $(@D)
-	@start=$$(date +%s); \
-	$(SIM_RUN) --cache $(METAL1_DIR)/bench/cache -f $(METAL1_RTL_LIST) -f rtl/models.f -f $(METAL1_BENCH_LIST) \
-	  --top $(BENCH_TOP) +test=empty_saturation > $(METAL1_EMPTY_LOG) 2>&1; status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); \
-	if [ $$status -eq 0 ] && grep -q -x 'BENCH PASS' $(METAL1_EMPTY_LOG) && ! grep -q 'BENCH FAIL' $(METAL1_EMPTY_LOG); then \
-	  echo "bench: empty_saturation passed in $$seconds s, $$(grep -h -o 'empty_saturation: .*' $(METAL1_EMPTY_LOG))"; \
-	else \
-	  echo "bench: empty_saturation FAILED (exit $$status) after $$seconds s, see $(METAL1_EMPTY_LOG)"; exit 1; \
-	fi
-	@touch $@
+$(eval $(call bench_alone,metal1-empty-saturation,$(METAL1_DIR)/bench,$(METAL1_RTL_LIST),$(METAL1_BENCH_LIST),empty_saturation,,$(METAL1_SRC)/done))
 
 # The patch: the cones that the change alters in the new synthesis, mapped onto free spare cells
 # of the routed release 1.3 netlist, and proved on that netlist before the database is touched.
