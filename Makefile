@@ -136,6 +136,7 @@ include grade/g1150.mk
 include base/spares.mk
 include eco/metal1_layout.mk
 include base/recovery.mk
+include base/order.mk
 include tests/formal/formal.mk
 
 FORCE:

@@ -6,13 +6,17 @@ SIGNOFF_OUT = build/signoff
 CHECK = scripts/ci_step.sh
 FINAL_FIGURES = $(LAYOUT_DIR)/reports/6_final.figures
 
-.PHONY: ci ci-all ci-function ci-placed ci-early ci-routed ci-eco1-function ci-eco1-layout ci-eco1-routed signoff signoff-1.0 signoff-1.1 signoff-run own-checks model-check
+.PHONY: ci ci-all ci-order-function ci-function ci-placed ci-early ci-routed ci-eco1-function ci-eco1-layout ci-eco1-routed signoff signoff-1.0 signoff-1.1 signoff-run own-checks model-check
 
+# Continuous integration builds release 1.5 alone. The earlier releases, with the ECO and metal
+# change scripts that they need, are built and signed off from their own tags.
 ci: tech
 	$(MAKE) -j4 ci-all
 
-ci-all: ci-function ci-early ci-routed ci-eco1-function ci-eco1-routed ci-g1150-early ci-g1150-routed ci-spares-early \
-  ci-spares-routed ci-metal1 ci-recovery-early ci-recovery-routed formal-mutants
+ci-all: ci-order-function ci-order-early ci-order-routed formal-mutants
+
+ci-order-function: model-check order-src
+	$(SIGNOFF) run $(ORDER_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(SIGNOFF_OUT)/ci-order-function
 
 model-check:
 	python3 model/test_model.py
@@ -76,14 +80,27 @@ own-checks: final gds
 	$(CHECK) reset-x-netlist $(MAKE) reset-x-sim RESET_X_NETLIST=$(SCAN_DIR)/6_final.v
 	$(CHECK) equivalence $(MAKE) equivalence NETLIST=$(SCAN_DIR)/6_final.v
 
-# Every level from a clean checkout to GDS, then for each the own checks and the whole
-# sign-off, one level after the other: one whole run peaks at about 36 GB. Each released level
-# must rebuild the DEF of its recorded run, whose hash is committed.
+# Release 1.5 from a clean checkout to GDS, its own checks and the whole sign-off. The DEF must
+# be that of the recorded run, whose hash is committed.
+.PHONY: order-database signoff-1.5 release-databases signoff-earlier signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4
+
+signoff: tech
+	$(MAKE) signoff-1.5
+
+order-database: tech
+	$(MAKE) order-gds order-netlist
+	grep -F ' $(ORDER_LAYOUT)/6_final.def' runs/release_defs.sha256 | sha256sum -c -
+
+signoff-1.5: order-database
+	$(MAKE) order-own-checks
+	$(CHECK) order-empty-saturation $(MAKE) order-empty-saturation
+	$(MAKE) order-signoff-run
+
+# The earlier releases, one level after the other: one whole run peaks at about 36 GB. Each must
+# rebuild the DEF of its recorded run. They were last run at tag v1.4.
 SIGNOFF_PARALLEL ?= 1
 
-.PHONY: release-databases signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4
-
-signoff: tech release-databases
+signoff-earlier: tech release-databases
 	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.3.1 signoff-1.4
 
 release-databases: tech
@@ -96,7 +113,7 @@ release-databases: tech
 	$(MAKE) spares-gds spares-netlist
 	$(MAKE) metal1-gds metal1-netlist
 	$(MAKE) recovery-gds recovery-netlist
-	sha256sum -c runs/release_defs.sha256
+	grep -v -F ' $(ORDER_LAYOUT)/' runs/release_defs.sha256 | sha256sum -c -
 
 signoff-1.0: release-databases
 	$(MAKE) own-checks

@@ -163,7 +163,7 @@ eco1-signoff-run:
 # hand-off views of the ECO database, beside those of 1.0
 .PHONY: eco1-handoff eco1-handoff-sta
 
-handoff: eco1-handoff
+handoff-earlier: eco1-handoff
 
 eco1-handoff: eco1-gds eco1-netlist
 	@$(ECO1_SUB) handoff-views

@@ -155,7 +155,7 @@ metal1-drift:
 metal1-signoff-run:
 	$(SIGNOFF) run $(METAL1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-handoff: metal1-handoff
+handoff-earlier: metal1-handoff
 
 metal1-handoff: metal1-gds metal1-netlist metal1-used
 	@$(METAL1_SUB) handoff-views HANDOFF_SPARES=1 SPARES_USED=$(METAL1_USED)

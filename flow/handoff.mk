@@ -31,9 +31,9 @@ HANDOFF_ENV = DESIGN=$(LAYOUT_DESIGN) LAYOUT_DIR=$(abspath $(HANDOFF_DIR)/work) 
   RCX_RULES=$(abspath $(FINISH_RCX)) PLATFORM_DIR=$(LAYOUT_PLATFORM) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
   THREADS=$(THREADS)
 
-.PHONY: handoff handoff-views handoff-sta
+.PHONY: handoff handoff-earlier handoff-views handoff-sta
 
-handoff: handoff-views
+handoff-earlier: handoff-views
 
 handoff-views: $(HANDOFF_DIR)/manifest.tsv
 	@for view in $(HANDOFF_VIEWS); do \

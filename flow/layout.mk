@@ -16,7 +16,9 @@ PICTURE_DIR ?= $(LAYOUT_DIR)
 PICTURE_WIDTH ?= 900
 PICTURE_CONVERT ?= convert
 
-LAYOUT_COMMON = flow/util.tcl flow/$(LAYOUT_DESIGN)/setup.tcl \
+# A level's settings source those of the levels it follows, so every stage reads all of them.
+LAYOUT_SETTINGS = $(sort $(wildcard flow/evenlode_rvd*/*.tcl))
+LAYOUT_COMMON = flow/util.tcl $(LAYOUT_SETTINGS) \
   $(LAYOUT_TECH_LEF) $(LAYOUT_SET_RC) $(LAYOUT_TRACKS) $(LAYOUT_SDC)
 
 LAYOUT_ENV = DESIGN=$(LAYOUT_DESIGN) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \

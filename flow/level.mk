@@ -14,6 +14,7 @@
 #   <V>_SOURCE       target that writes the source copy, <V>_RTL_LIST and <V>_BENCH_LIST its lists
 #   <V>_PINS_DEF     routed DEF whose pin shapes the floorplan restores, <V>_PINS_TARGET its target
 #   <V>_CI_NEEDS     continuous-integration targets that build the source copy and that DEF
+#   <V>_HANDOFF_GROUP  target that builds its hand-off views with those of other levels
 
 define level_rules
 $(2)_SOURCE ?= eco1-src
@@ -22,6 +23,7 @@ $(2)_BENCH_LIST ?= $$(ECO1_BENCH_LIST)
 $(2)_PINS_DEF ?= $$(ECO1_LAYOUT)/6_final.def
 $(2)_PINS_TARGET ?= eco1-layout
 $(2)_CI_NEEDS ?= eco1-src ci-eco1-layout
+$(2)_HANDOFF_GROUP ?= handoff-earlier
 $(2)_LAYOUT = $$($(2)_DIR)/layout
 $(2)_NETLIST = $$($(2)_DIR)/scan/6_final.v
 $(2)_FIGURES = $$($(2)_LAYOUT)/reports/6_final.figures
@@ -94,7 +96,7 @@ $(1)-signoff-run:
 	$$(SIGNOFF) run $$($(2)_SIGNOFF_CONFIG) -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS)
 
 # hand-off views beside those of the other releases
-handoff: $(1)-handoff
+$$($(2)_HANDOFF_GROUP): $(1)-handoff
 
 $(1)-handoff: $(1)-gds $(1)-netlist
 	@$$($(2)_SUB) handoff-views

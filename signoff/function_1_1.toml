@@ -1,7 +1,8 @@
 # Technology, corners, memories, modes, ports, crossings and scan of the function of release 1.1 at
 # the 1.05 GHz period, shared by every level that carries it: the functional ECO (1.1), the
 # tape-out base with spare cells (1.3), and through the 1.3.1 function the metal-only change on it
-# (1.3.1) and the base built anew with that function (1.4).
+# (1.3.1), the base built anew with that function (1.4), and the base built anew with the 1.5
+# function (1.5).
 
 # seven-layer technology, derived from the kit at build time
 [platform]

@@ -1,0 +1,56 @@
+# Release 1.5: the function of release 1.4 with the commit kept in the order that the ports saw
+# it and the first status snapshot after a ring reset taken afresh, built anew from synthesis to
+# GDS with the flow settings of release 1.4 and the pin shapes of its DEF.
+
+ORDER_DIR = build/order
+ORDER_SRC = $(ORDER_DIR)/src
+ORDER_PATCHES = eco/order_rtl.patch $(wildcard eco/order_tb.patch)
+ORDER_EXTRA_RUNS ?=
+ORDER_DESIGN = evenlode_rvd_order
+ORDER_SDC = constraints/func.sdc
+ORDER_SHIFT_SDC = constraints/shift.sdc
+ORDER_DESIGN_JSON = $(ORDER_SRC)/design.json
+ORDER_SIGNOFF_CONFIG = signoff/evenlode_rvd_order.toml
+ORDER_SOURCE = order-src
+ORDER_RTL_LIST = $(ORDER_SRC)/rtl/files.f
+ORDER_BENCH_LIST = $(ORDER_SRC)/tb/files.f
+ORDER_PINS_DEF = flow/$(ORDER_DESIGN)/pins.def
+ORDER_PINS_TARGET = order-pins
+ORDER_CI_NEEDS = order-src
+ORDER_HANDOFF_GROUP = handoff
+ORDER_CHECKS = $(RECOVERY_CHECKS)
+ORDER_MORE_CHECKS = $(RECOVERY_MORE_CHECKS)
+ORDER_HOLD_CELL_LIMIT = $(RECOVERY_HOLD_CELL_LIMIT)
+ORDER_EXTRA_VARS = LAYOUT_PLACE_FROM=3_3_spares LAYOUT_CTS_FROM=4_2_scan_order LAYOUT_CHAINS_FROM=4_2_scan_order \
+  HANDOFF_SPARES=1 \
+  CENSUS_LIMIT=$(ORDER_HOLD_CELL_LIMIT)
+
+# the patched copy of release 1.4's source
+.PHONY: order-src order-bench
+
+order-src: $(ORDER_SRC)/done
+
+$(eval $(call content_stamp,order_src,$(ORDER_PATCHES) base/order.mk scripts/patched_copy.py,runs=$(ORDER_EXTRA_RUNS)))
+$(STAMP_DIR)/order_src.sha: $(METAL1_SRC)/done
+
+$(ORDER_SRC)/done: $(STAMP_DIR)/order_src.sha $(METAL1_SRC)/done
+	@python3 scripts/patched_copy.py $(METAL1_SRC) $(ORDER_SRC) $(addprefix --patch ,$(ORDER_PATCHES)) \
+	  $(addprefix --run ,$(ORDER_EXTRA_RUNS))
+	@touch $@
+
+order-bench: order-src
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(or $(ORDER_BENCH_ONLY),$(METAL1_BENCH_RUNS) $(ORDER_EXTRA_RUNS))" \
+	  $(ORDER_VARS)
+
+$(eval $(call bench_alone,order-empty-saturation,$(ORDER_DIR)/bench,$(ORDER_RTL_LIST),$(ORDER_BENCH_LIST),empty_saturation,,$(ORDER_SRC)/done))
+
+# The pin shapes of the release 1.4 DEF, committed, so that the level needs no earlier layout.
+# Only this target rebuilds them from that DEF, which it holds by its hash.
+.PHONY: order-pins
+
+order-pins:
+	@test -s $(RECOVERY_LAYOUT)/6_final.def || $(MAKE) --no-print-directory recovery-final
+	@grep -F ' $(RECOVERY_LAYOUT)/6_final.def' runs/release_defs.sha256 | sha256sum -c -
+	python3 scripts/write_pin_def.py $(RECOVERY_LAYOUT)/6_final.def $(ORDER_PINS_DEF)
+
+$(eval $(call level_rules,order,ORDER))

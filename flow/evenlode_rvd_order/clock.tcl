@@ -1,0 +1,2 @@
+# Release 1.5: the tree and repair settings of release 1.4.
+source [file join [file dirname [file normalize [info script]]] .. evenlode_rvd_recovery clock.tcl]
