@@ -360,7 +360,9 @@ active copy, which a commit transfer loads. Reads return the shadow set.
 STATUS, TILES, FRAMES, DROPPED and EMPTY are a snapshot that the core sends to
 the ring domain by a handshake, again and again. A read returns the latest
 snapshot, which is at most 16 ``ring_clk`` cycles old. Until the first
-snapshot after a ring reset they read 0, so the idle bit reads 0. The core is
+snapshot after a ring reset they read 0, so the idle bit reads 0. That
+snapshot is taken within 5 ``ring_clk`` cycles after the internal ring reset
+rises, from values that the core holds after that rise. The core is
 idle when no tile is in the block. A tile is in the block from the moment the
 dispatcher takes its header until the last beat of its output tile. The
 commit-pending bit is set from the core seeing a request until the load. A
@@ -403,7 +405,13 @@ tile is in the block. While the core sees a request, the dispatcher does not
 take a start-of-frame header, and the stream stalls there with
 ``s_axis_tready`` low until the load. A commit written before the sof header
 of a frame is sent therefore takes effect from that frame, and every tile of
-the frame before it uses the old settings. A mid-frame sof that meets a
+the frame before it uses the old settings. A frame whose sof header was
+transferred before the commit was written keeps the old settings to its end,
+and the load waits until that frame has left the block. The order is that of
+the ports, with a window of 4 ``clk`` cycles: a sof header transferred within
+4 ``clk`` cycles after the ``ring_clk`` edge that takes the commit may start
+its frame with either set, and one transferred later starts it with the new
+set. A mid-frame sof that meets a
 pending commit first completes the old frame with empty tiles, and the load
 then clears the counters, those empty tiles included.
 
