@@ -711,11 +711,12 @@ slacks were:
 The flow's own timing of R05's final database, with its own extraction, gave +11 ps setup at SS and
 +8 ps hold at FF.
 
-Each reset pin is asserted low and asynchronously. Its assertion reaches the domain at once, and its
-release passes a two-stage synchronizer and two more flops, so the internal reset rises after the
-fourth rising clock edge that follows the pin. The chip may reset either domain alone: a core reset
-keeps the ring working, and a ring reset leaves the core running on its active register set. The
-behaviour of each reset is specified in the Evenlode-RVD interface specification, section Resets.
+Each reset pin is asserted low and asynchronously. Its assertion reaches the ports at once and the
+domain's logic at the second clock edge after the pin, and its release passes a two-stage
+synchronizer and two more flops, so the internal reset rises after the fourth rising clock edge that
+follows the pin. The chip may reset either domain alone: a core reset keeps the ring working, and a
+ring reset leaves the core running on its active register set. The behaviour of each reset is
+specified in the Evenlode-RVD interface specification, section Resets.
 
 .. list-table::
    :header-rows: 1

@@ -61,6 +61,10 @@ Port                    Dir    Width Clock       Function
 ``scan_out``            out    16                Scan chain outputs, low in the RTL
 ======================= ====== ===== =========== ================================================
 
+Every bound given in cycles of ``clk`` or ``ring_clk`` holds with both clocks
+at these periods.
+
+
 Both streams follow AXI4-Stream: a beat is transferred at a rising ``clk``
 edge with valid and ready both high, and a source holds its data stable while
 valid is high and ready is low. Every stream port starts or ends at a flop,
@@ -264,11 +268,12 @@ one output tile, whatever its content.
 
 While the dispatcher hunts, it drops beats up to and including the next
 ``s_axis_tlast`` and then whole packets until one has the right sync and sof
-set, which starts a frame. It hunts after every core reset, in which case the
-first step (dropping to the next ``s_axis_tlast``) always happens even if the
-first beat looks like a header, and after any packet at frame position 0 that
-lacks sof or has a bad sync. Every dropped packet counts once in DROPPED,
-including the part of a packet dropped after a reset.
+set, which starts a frame. It hunts after every core reset and after any
+packet at frame position 0 that lacks sof or has a bad sync. After a core
+reset the first step (dropping to the next ``s_axis_tlast``) always happens
+even if the first beat looks like a header, and it sets no error bit. Every
+dropped packet counts once in DROPPED, including the part of a packet dropped
+after a reset.
 
 Errors
 ~~~~~~
@@ -306,8 +311,8 @@ Bit 10 compares the number of payload beats with the length field as sent,
 also when it is over 256. The words stored are the smallest of the words
 received, length and 256. A tile with no words stored (length 0, or
 ``s_axis_tlast`` on the header) is empty and sets neither bit 12 nor bit 13.
-At most one of bits 12 and 13 is set by one tile. A dropped packet has no
-other check.
+At most one of bits 12 and 13 is set by one tile. A symbol past both sets bit
+13. A dropped packet has no other check.
 
 Register ring
 -------------
@@ -364,11 +369,17 @@ snapshot after a ring reset they read 0, so the idle bit reads 0. That
 snapshot is taken within 5 ``ring_clk`` cycles after the internal ring reset
 rises, from values that the core holds after that rise. The core is
 idle when no tile is in the block. A tile is in the block from the moment the
-dispatcher takes its header until the last beat of its output tile. The
+dispatcher takes its header from the input register until the last beat of
+its output tile. The
 commit-pending bit is set from the core seeing a request until the load. A
 counter counts modulo 2^16. TILES counts output tiles at their last beat, and
 EMPTY the empty tiles inserted for a bad sync in mid-frame or for the positions
-a mid-frame sof leaves out. The sticky errors and the four counters are
+a mid-frame sof leaves out. The other counters and the sticky errors change
+when the dispatcher handles the beat that decides them, and bits 12 and 13
+when the lane decodes the tile. The dispatcher handles the beats in order,
+and a header that yields a tile waits for a free lane and reorder slot, at
+the latest until the output tile before it has left the block. The sticky
+errors and the four counters are
 cleared by a core reset and by every load of the active set.
 
 Release 1.3.1
@@ -402,18 +413,19 @@ commit was written.
 
 The load condition is that the dispatcher is between frames or hunting, and no
 tile is in the block. While the core sees a request, the dispatcher does not
-take a start-of-frame header, and the stream stalls there with
-``s_axis_tready`` low until the load. A commit written before the sof header
-of a frame is sent therefore takes effect from that frame, and every tile of
-the frame before it uses the old settings. A frame whose sof header was
-transferred before the commit was written keeps the old settings to its end,
-and the load waits until that frame has left the block. The order is that of
-the ports, with a window of 4 ``clk`` cycles: a sof header transferred within
-4 ``clk`` cycles after the ``ring_clk`` edge that takes the commit may start
-its frame with either set, and one transferred later starts it with the new
-set. A mid-frame sof that meets a
-pending commit first completes the old frame with empty tiles, and the load
-then clears the counters, those empty tiles included.
+take a start-of-frame header transferred after the core saw it. The header
+waits in the dispatcher's input register, which takes at most two later beats,
+and the stream then stalls until the load. A commit written before the sof
+header of a frame is sent therefore takes effect from that frame, and every
+tile of the frame before it uses the old settings. A frame whose sof header
+was transferred before the commit was written keeps the old settings to its
+end, and the load waits until that frame has left the block. The order is that
+of the ports, with a window of 4 ``clk`` cycles: a sof header transferred
+within 4 ``clk`` cycles after the ``ring_clk`` edge that takes the commit may
+start its frame with either set, and one transferred later starts it with the
+new set. A mid-frame sof that meets a pending commit first completes the old
+frame with empty tiles, and the load then clears the counters, those empty
+tiles included.
 
 With the dispatcher between frames and the block empty, the load follows the
 write at once, within 16 ``clk`` cycles of the write being taken, and the
@@ -444,8 +456,9 @@ Reset            Min    Effect of the reset alone
                         transfer itself and accepts no stream beat until the active set is
                         loaded from the shadow set. The ring keeps working, and status reads
                         return the last snapshot until a new one arrives.
-``ring_rst_n``   40 ns  Messages arriving during the reset are lost. A write taken in the one
-                        or two cycles before the internal reset falls still takes effect,
+``ring_rst_n``   40 ns  Messages arriving during the reset are lost. A write taken at the
+                        last ``ring_clk`` edge before the pin falls, or at any later edge up
+                        to the one at which the internal reset falls, still takes effect,
                         although its message is lost. The shadow set and CTRL
                         take their reset values, and the status snapshot reads 0. If a
                         transfer is in flight when the reset is asserted, it completes with
@@ -514,8 +527,8 @@ Requests                                        Outcome
 =============================================== =====================================================
 Ring write, including a commit, during a        Not taken, passes with ack clear. The ring master
 transfer                                        retries.
-Pending commit and a start-of-frame header      Header held with ``s_axis_tready`` low until the
-                                                load.
+Pending commit and a start-of-frame header      Header held in the input register, with at most
+                                                two later beats, until the load.
 Commit with the dispatcher between frames and   The transfer completes at once.
 the block empty
 Demosaic read and lane write on one reorder     The read goes first and the write waits. Not
