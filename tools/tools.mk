@@ -22,6 +22,9 @@ KLAYOUT ?= klayout
 SIM ?= poppy
 SIM_VERSION = $(shell $(SIM) --version 2>&1)
 SIM_RUN = $(SIM) sim --threads $(THREADS)
+# a random two-state start of the design's flops for seed $(1), with the design's own assertions
+# left out, since they fire on that state before the first reset
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(TOP) --two-state-no-assert
 
 # equivalence
 EQUIV ?= eqcheck
