@@ -6,14 +6,19 @@ SIGNOFF_OUT = build/signoff
 CHECK = scripts/ci_step.sh
 FINAL_FIGURES = $(LAYOUT_DIR)/reports/6_final.figures
 
-.PHONY: ci ci-all ci-order-function ci-function ci-placed ci-early ci-routed ci-eco1-function ci-eco1-layout ci-eco1-routed signoff signoff-1.0 signoff-1.1 signoff-run own-checks model-check
+.PHONY: ci ci-all ci-order-function ci-order-tests ci-function ci-placed ci-early ci-routed ci-eco1-function ci-eco1-layout ci-eco1-routed signoff signoff-1.0 signoff-1.1 signoff-run own-checks model-check
 
 # Continuous integration builds release 1.5 alone. The earlier releases, with the ECO and metal
 # change scripts that they need, are built and signed off from their own tags.
 ci: tech
 	$(MAKE) -j4 ci-all
 
-ci-all: ci-order-function ci-order-early ci-order-routed formal-mutants
+ci-all: ci-order-function ci-order-tests ci-order-early ci-order-routed formal-mutants
+
+# the 1.5 tests that stand outside the bench list
+ci-order-tests: order-src
+	$(CHECK) order-lanes3 $(MAKE) order-lanes3
+	$(CHECK) order-power-up $(MAKE) order-power-up
 
 ci-order-function: model-check order-src
 	$(SIGNOFF) run $(ORDER_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(SIGNOFF_OUT)/ci-order-function
@@ -94,6 +99,8 @@ order-database: tech
 signoff-1.5: order-database
 	$(MAKE) order-own-checks
 	$(CHECK) order-empty-saturation $(MAKE) order-empty-saturation
+	$(CHECK) order-lanes3 $(MAKE) order-lanes3
+	$(CHECK) order-power-up $(MAKE) order-power-up
 	$(MAKE) order-signoff-run
 
 # The earlier releases, one level after the other: one whole run peaks at about 36 GB. Each must

@@ -18,11 +18,11 @@ ORDER_PINS_DEF = flow/$(ORDER_DESIGN)/pins.def
 ORDER_PINS_TARGET = order-pins
 ORDER_CI_NEEDS = order-src
 ORDER_HANDOFF_GROUP = handoff
-ORDER_CHECKS = $(RECOVERY_CHECKS)
-ORDER_MORE_CHECKS = $(RECOVERY_MORE_CHECKS)
+ORDER_CHECKS = $(RECOVERY_CHECKS) check_pins
+ORDER_MORE_CHECKS = $(RECOVERY_MORE_CHECKS) check-pins
 ORDER_HOLD_CELL_LIMIT = $(RECOVERY_HOLD_CELL_LIMIT)
 ORDER_EXTRA_VARS = LAYOUT_PLACE_FROM=3_3_spares LAYOUT_CTS_FROM=4_2_scan_order LAYOUT_CHAINS_FROM=4_2_scan_order \
-  HANDOFF_SPARES=1 \
+  HANDOFF_SPARES=1 PINS_REFERENCE=$(ORDER_PINS_DEF) \
   CENSUS_LIMIT=$(ORDER_HOLD_CELL_LIMIT)
 
 # the patched copy of release 1.4's source
@@ -43,6 +43,31 @@ order-bench: order-src
 	  $(ORDER_VARS)
 
 $(eval $(call bench_alone,order-empty-saturation,$(ORDER_DIR)/bench,$(ORDER_RTL_LIST),$(ORDER_BENCH_LIST),empty_saturation,,$(ORDER_SRC)/done))
+
+# Commit order at three lanes, by a second top that sets the design's lane count
+$(eval $(call bench_alone,order-lanes3,$(ORDER_DIR)/bench,$(ORDER_RTL_LIST),$(ORDER_BENCH_LIST),commit,$(ORDER_SRC)/tb/rvd_lanes_override.sv --top rvd_lanes_override,$(ORDER_SRC)/done))
+
+# Status reads after power-up, each seed from another random start state of the design
+ORDER_POWER_UP_SEEDS ?= $(shell seq 1 64)
+
+.PHONY: order-power-up
+
+order-power-up: $(ORDER_DIR)/bench/power_up.pass
+
+$(ORDER_DIR)/bench/power_up.pass: $(ORDER_SRC)/done rtl/models.f
+	@rm -f $@
+	@mkdir -p $(@D)/power_up
+	@failed=; start=$$(date +%s); \
+	for seed in $(ORDER_POWER_UP_SEEDS); do \
+	  log=$(@D)/power_up/seed_$$seed.log; \
+	  $(SIM_RUN) --cache $(@D)/cache -f $(ORDER_RTL_LIST) -f rtl/models.f -f $(ORDER_BENCH_LIST) --top $(BENCH_TOP) \
+	    +test=snapshot_power_up +seed=$$seed $(call SIM_RANDOM_START,$$seed) > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q -x 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then failed="$$failed $$seed"; fi; \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ -n "$$failed" ]; then echo "bench: order-power-up FAILED at seeds$$failed, logs in $(@D)/power_up"; exit 1; fi; \
+	echo "bench: order-power-up passed $(words $(ORDER_POWER_UP_SEEDS)) seeds in $$seconds s"
+	@touch $@
 
 # The pin shapes of the release 1.4 DEF, committed, so that the level needs no earlier layout.
 # Only this target rebuilds them from that DEF, which it holds by its hash.

@@ -529,6 +529,8 @@ Ring write, including a commit, during a        Not taken, passes with ack clear
 transfer                                        retries.
 Pending commit and a start-of-frame header      Header held in the input register, with at most
                                                 two later beats, until the load.
+Commit and a start-of-frame header transferred  The frame keeps the old set, and the load waits
+before the commit                               until the frame has left the block.
 Commit with the dispatcher between frames and   The transfer completes at once.
 the block empty
 Demosaic read and lane write on one reorder     The read goes first and the write waits. Not
@@ -610,4 +612,7 @@ Case                    Content
                         three empty tiles, so that the lanes behind them write to one
                         reorder bank pair in step and wait for packer credits.
 ``core_reset``          Three core resets in traffic, the last while a commit is pending.
+``commit_order``        Eight commits, each written right after a packet, with new BAYER
+                        and QMAT values. The bench of release 1.5 places each against a
+                        sof header, and a frame whose header comes first keeps the old set.
 ======================= ===================================================================

@@ -14,7 +14,7 @@ SIGNOFF_SPEF_DIR ?= build/signoff/$(LAYOUT_DESIGN)/parasitics
 FINISH_COMMON = $(LAYOUT_COMMON) flow/finish.tcl flow/$(LAYOUT_DESIGN)/clock.tcl tools/hold_repair.tcl $(FINISH_RCX)
 FINISH_ENV = $(LAYOUT_ENV) RCX_RULES=$(abspath $(FINISH_RCX))
 
-.PHONY: cts route final gds eco check-layers check-straps check-keepout check-clock check-feed-points
+.PHONY: cts route final gds eco check-layers check-straps check-keepout check-clock check-feed-points check-pins
 
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
@@ -116,6 +116,20 @@ $(eval $(call finish_check,scripts/check_strap_share.tcl,check_strap_share))
 $(eval $(call finish_check,scripts/check_keepout.tcl,check_keepout))
 
 # sign-off's supply feed points, each on an M7 strap of its own net in the final DEF
+# outline, pin shapes and pin order against a DEF that gives them
+PINS_REFERENCE ?=
+
+check-pins: $(LAYOUT_DIR)/check_pins.ok
+
+$(eval $(call layout_inputs,check_pins,scripts/check_pins.py $(PINS_REFERENCE) $(LAYOUT_DIR)/6_final.def))
+$(LAYOUT_DIR)/check_pins.ok: $(LAYOUT_DIR)/check_pins.inputs
+	@rm -f $@
+	@$(if $(PINS_REFERENCE),,echo "check-pins: PINS_REFERENCE names no DEF"; exit 1)
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@python3 scripts/check_pins.py $(PINS_REFERENCE) $(LAYOUT_DIR)/6_final.def > $(LAYOUT_DIR)/reports/check_pins.txt 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/reports/check_pins.txt; exit $$status
+	@touch $@
+
 $(eval $(call layout_inputs,check_feed_points,scripts/check_feed_points.py signoff/power_sources.toml $(LAYOUT_DIR)/6_final.def))
 $(LAYOUT_DIR)/check_feed_points.ok: $(LAYOUT_DIR)/check_feed_points.inputs
 	@rm -f $@

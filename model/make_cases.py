@@ -445,6 +445,92 @@ def contention_case():
     return case
 
 
+def commit_order_case():
+    # Every commit written right after a packet is timed by the bench against the sof header
+    # of that packet, or against the sof header that follows it. The order here is the order at
+    # the ports, which fixes the outcome.
+    case = Case("commit_order")
+    rng = random.Random(89)
+    scene = Scene(61, 0, texture=120.0, noise=10.0)
+
+    def random_set(phase):
+        return phase, [[rng.randint(1, 12) for _ in range(64)], [rng.randint(1, 12) for _ in range(64)]]
+
+    def write_set(phase, matrices):
+        case.write(OFFSET_BAYER, phase)
+        for index, matrix in enumerate(matrices):
+            base = OFFSET_QMAT0 if index == 0 else OFFSET_QMAT1
+            for word in range(16):
+                case.write(base + 4 * word, matrix_word(matrix, word))
+
+    # short tiles: plane 0 fully coded, the other planes their dc levels only
+    def short_packet(c, r):
+        settings = case.committed
+        payload = pack_symbols(tile_symbols(scene.tile(c, r), 1, settings.matrices(), settings.bayer,
+                                            blocks=range(4)))
+        case.packet(header_beats(payload, c, r, 1))
+
+    # long tiles: every coefficient coded, 1,024 symbols
+    def long_packet(c, r):
+        settings = case.committed
+        payload = pack_symbols(tile_symbols(scene.tile(c, r), 0, settings.matrices(), settings.bayer, True))
+        if len(payload) > 256:
+            raise SystemExit("commit_order: a long tile needs %d words" % len(payload))
+        case.packet(header_beats(payload, c, r, 0))
+
+    def short_frame(cols, rows, first=0):
+        for position in range(first, cols * rows):
+            short_packet(position % cols, position // cols)
+
+    # full block: frame A fills the lanes and the reorder slots with the preview stalled, the
+    # commit follows the sof header of frame B
+    phase, matrices = random_set(1)
+    case.program(4, 2, phase, matrices)
+    case.read(OFFSET_CTRL)
+    case.flush()
+    write_set(*random_set(2))
+    short_frame(4, 2)
+    short_packet(0, 0)
+    case.commit()
+    short_frame(4, 2, first=1)
+    short_frame(4, 2)
+
+    # a sof header offered after the commit, while the frame before it still holds the block
+    for phase in (3, 0):
+        write_set(*random_set(phase))
+        short_frame(4, 2)
+        case.commit()
+        short_frame(4, 2)
+
+    # mid-frame sof: a frame cut after one to three packets, the commit while the dispatcher
+    # inserts the empty tiles of the cut frame
+    for cut, phase in ((1, 1), (2, 2), (3, 3)):
+        write_set(*random_set(phase))
+        for position in range(cut):
+            short_packet(position % 4, position // 4)
+        short_packet(0, 0)
+        case.commit()
+        short_frame(4, 2, first=1)
+    short_frame(4, 2)
+
+    # busy lanes: long tiles hold every lane when the sof header of the next frame arrives
+    for cols, phases in ((5, (0, 3)), (3, (1, 2))):
+        case.wait()
+        case.write(OFFSET_GEOMETRY, cols - 1)
+        write_set(phases[0], [ramp_matrix(1, 16), ramp_matrix(1, 12)])
+        case.commit()
+        case.read(OFFSET_CTRL)
+        write_set(phases[1], [ramp_matrix(2, 10), ramp_matrix(1, 8)])
+        for c in range(cols):
+            long_packet(c, 0)
+        short_packet(0, 0)
+        case.commit()
+        short_frame(cols, 1, first=1)
+        short_frame(cols, 1)
+    case.status_reads()
+    return case
+
+
 # reset cases: the bench applies the resets, these give the frames around them
 
 def plain_frames(case, scene_seed, cols, rows, phase, matrices, frames, qshift=1):
@@ -523,7 +609,7 @@ def reset_sweep_case():
 
 
 BUILDERS = [workload_case, random_case, long_symbols_case, errors_case, geometry_case, commit_case,
-            contention_case, core_reset_case, ring_reset_case, reset_sweep_case]
+            contention_case, core_reset_case, ring_reset_case, reset_sweep_case, commit_order_case]
 
 
 # files

@@ -11,11 +11,10 @@ synth = "build/order/synth/evenlode_rvd.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# The part takes the place of release 1.4 on the chip: its outline, pin shapes and pin order are
-# those of the signed-off 1.4 database, kept in a file of their own.
-[frozen]
-start = "flow/evenlode_rvd_order/pins.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+# The part takes the place of release 1.4 on the chip. Its outline, pin shapes and pin order are
+# those of the signed-off 1.4 DEF, which the floorplan restores from a file of their own. The
+# frozen check needs a start database with cells, which this level does not build, so the own
+# check make check-pins compares them with that file instead.
 
 # The targets of release 1.4, against release 1.3.1 (run R17: 43.44 mW of standard-cell power,
 # leakage 2.498 mW, 20,811.3 um2): 4% less standard-cell power, no more leakage, 1% less area,

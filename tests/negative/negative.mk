@@ -2,7 +2,7 @@ NEGATIVE_DIR = build/negative
 NEGATIVE_FROM ?= $(LAYOUT_DIR)
 NEGATIVE_EXPECT = tests/negative/expect_fail.sh
 NEGATIVE_CASES = seven-layer-removed seven-layer-changed layers straps vt floorplan keepout clock feed-points \
-  spares census mask-diff grade-sdc slack scan-shift reset-x equivalence formal
+  spares census pins order-commit order-snapshot order-power-up mask-diff grade-sdc slack scan-shift reset-x equivalence formal
 
 # The checks run on the technology and synthesis as they are, and their stamps are kept
 # apart, so that a bad input never starts a rebuild or changes the stamps of the real runs.
@@ -110,6 +110,41 @@ negative-spares:
 	  -e '^FAIL  reach: [0-9]+ of [0-9]+ flops within 15.0 um' -e '^check_spares: failed' \
 	  -- $(NEGATIVE_MAKE) check-spares LAYOUT_DIR=$(NEGATIVE_DIR)/spares \
 	  $(addprefix -o $(NEGATIVE_DIR)/spares/,6_final.def spare_map.tsv scan_chains.tsv)
+
+# The 1.5 tests on the 1.3.1 RTL, which has both faults that they were written for: the bench
+# patch of 1.5 without its RTL patch
+NEGATIVE_ORDER_OLD = $(NEGATIVE_DIR)/order_old
+NEGATIVE_ORDER_SIM = $(SIM_RUN) --cache $(NEGATIVE_ORDER_OLD)_cache -f $(NEGATIVE_ORDER_OLD)/rtl/files.f -f rtl/models.f \
+  -f $(NEGATIVE_ORDER_OLD)/tb/files.f --top $(BENCH_TOP)
+
+$(NEGATIVE_ORDER_OLD)/done: $(wildcard eco/order_tb.patch)
+	@$(MAKE) --no-print-directory metal1-src
+	@python3 scripts/patched_copy.py $(METAL1_SRC) $(NEGATIVE_ORDER_OLD) --patch eco/order_tb.patch
+	@touch $@
+
+negative-order-commit: $(NEGATIVE_ORDER_OLD)/done
+	@$(NEGATIVE_EXPECT) order-commit $(NEGATIVE_DIR)/order_commit.log -e 'ERROR preview: beat [0-9]+ got' \
+	  -- $(NEGATIVE_ORDER_SIM) +test=commit
+
+negative-order-snapshot: $(NEGATIVE_ORDER_OLD)/done
+	@$(NEGATIVE_EXPECT) order-snapshot $(NEGATIVE_DIR)/order_snapshot.log \
+	  -e 'ERROR snapshot after ring reset [0-9]+ .*: TILES reads [0-9]+ at ring edge' -- $(NEGATIVE_ORDER_SIM) +test=ring_reset
+
+negative-order-power-up: $(NEGATIVE_ORDER_OLD)/done
+	@$(NEGATIVE_EXPECT) order-power-up $(NEGATIVE_DIR)/order_power_up.log \
+	  -e 'ERROR power-up, .*: offset 014 reads 00000006 at ring edge 7 after the pin' \
+	  -- $(NEGATIVE_ORDER_SIM) +test=snapshot_power_up +seed=13 $(call SIM_RANDOM_START,13)
+
+# the pin file of release 1.5 with one pin moved by one track
+NEGATIVE_PINS_FROM ?= $(ORDER_LAYOUT)
+
+negative-pins:
+	$(call negative_need,$(NEGATIVE_PINS_FROM)/6_final.def $(ORDER_PINS_DEF))
+	@mkdir -p $(NEGATIVE_DIR)/pins
+	@python3 tests/negative/bad_pins.py $(ORDER_PINS_DEF) $(NEGATIVE_DIR)/pins/pins.def
+	@$(NEGATIVE_EXPECT) pins $(NEGATIVE_DIR)/pins.log -e '^check_pins: pin s_axis_tdata\[0\] differs' \
+	  -e '^check_pins: FAIL, 1 differences' \
+	  -- python3 scripts/check_pins.py $(NEGATIVE_DIR)/pins/pins.def $(NEGATIVE_PINS_FROM)/6_final.def
 
 # The hold-cell limit of release 1.4 on the signed-off release 1.3 database, which has twice as
 # many hold cells
