@@ -322,9 +322,8 @@ takes as a figure's name; it takes a formula under ``value`` with a name of its 
 most 2.498), cell area 20,109 um2 (at most 20,603), setup +18.1 ps at SS (at least +15), hold
 +8.9 ps at FF (at least +7), drop 2.5489% (at most 2.6662), and those of the limits. By the run's
 own figures the standard cells drew 138.83 less 99.86, 38.97 mW, against the goal of 41.70 mW.
-The run wrote its 15 record figures to ``runs/signoff.csv``. The recorded run is to be made
-again on the same layout with the corrected configuration, and then the run under the release
-bars.
+The run wrote its 15 record figures to ``runs/signoff.csv``. R30 made the recorded run again on
+the same layout with the corrected configuration.
 
 .. list-table:: Release 1.4 (R29) against release 1.3.1 (R17)
    :header-rows: 1
@@ -418,3 +417,18 @@ arrivals and 1 a launch threshold. 1,825 chains hold one cell and 35 two.
 A full CI run (``.ci/run``) in a clean clone of commit 4707183 with an empty HOME passed in 47.7
 minutes, 31 own-check steps among them, and built the same 1.4 DEF (``66ff1689…``); later commits
 change documents and a picture only.
+
+R30 Recorded sign-off run, corrected goal
+-----------------------------------------
+
+``make recovery-signoff-run SIGNOFF_FLAGS=--record`` on R28's layout, with the goal of commit
+0e2c8f7, took 102 minutes and ended in SIGNOFF PASS with 29 checks passed and goals 11 of 11::
+
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS
+
+The standard cells drew 38.97 mW (``cell_power_mw``, at most 41.70), and every other figure
+equals R29's in the table above. The run added ``cell_power_mw`` to the 15 record figures of
+R29 in ``runs/signoff.csv`` (commit 4ebac4b), and ``make release-databases`` now builds the 1.4
+DEF and holds it by its hash (``66ff1689…``) with the other releases.
+

@@ -277,3 +277,12 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,109
+   * - R30 release 1.4, record
+     - 0d38cab
+     - GDS, whole sign-off, PASS
+     - +18.1 (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 0
+     - 0
+     - 20,109
