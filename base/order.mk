@@ -79,3 +79,13 @@ order-pins:
 	python3 scripts/write_pin_def.py $(RECOVERY_LAYOUT)/6_final.def $(ORDER_PINS_DEF)
 
 $(eval $(call level_rules,order,ORDER))
+
+# the placed units with the spare clusters, and the routed layout, for the documents
+.PHONY: order-pictures
+
+order-pictures:
+	@$(ORDER_SUB) picture-units picture-final PICTURE_DIR=$(ORDER_DIR)/pictures
+	@mkdir -p doc
+	@cp $(ORDER_DIR)/pictures/units.png doc/units_order.png
+	@cp $(ORDER_DIR)/pictures/final.png doc/layout_order.png
+	@echo "wrote doc/units_order.png doc/layout_order.png"
