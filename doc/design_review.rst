@@ -549,6 +549,56 @@ serious, P6 to P8 minor.
      - Done: sign-off reads the 1.3.1 design description; chain order, clock arrival, tree and
        power differ from 1.3.1.
 
+Release 1.5
+-----------
+
+Two faults of the function of releases 1.3.1 and 1.4, with the weaknesses that their tests leave.
+C1 is serious, the others minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 22 22 27
+
+   * - Row
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - C1
+     - A commit written after the sof header of a frame has been transferred, while that header
+       waits in the dispatcher for a lane and reorder slot, or behind the empty tiles of a
+       mid-frame sof, takes effect in that frame.
+     - Beats taken while the core sees the request are marked; only a marked sof header waits
+       for the load, and the load waits while an unmarked beat is held.
+     - ``test=commit`` (points 0 to 7), ``make order-lanes3``, ``make negative-order-commit``
+     - Passed on the 1.5 RTL; on the 1.3.1 RTL points 0, 3 to 6 fail at five lanes and point 7
+       at three.
+   * - C2
+     - The first status snapshot after a ring reset, or after power-up, holds values from before
+       the reset or the start state.
+     - The ring reset sets the snapshot acknowledge, so the core reloads its hold register
+       after the reset.
+     - ``test=ring_reset`` (16 resets in traffic), ``make order-power-up`` (64 seeds),
+       ``make negative-order-snapshot``, ``make negative-order-power-up``
+     - Passed on the 1.5 RTL; on the 1.3.1 RTL reset 11 and seeds 13, 20, 21 and 26 fail.
+   * - C3
+     - The ports cannot show that every lane and slot was full, or that the empty tiles were
+       still being inserted, when the commit was taken.
+     - None; the points are placed by the bench's timing.
+     - ``test=commit``
+     - Open: rests on timing.
+   * - C4
+     - The busy-lane fault shows only when the long tiles fill every lane.
+     - Point 6 at five lanes and point 7 at three.
+     - ``test=commit``, ``make order-lanes3``
+     - Passed; the three-lane top runs in the simulator only, not in Verilator.
+   * - C5
+     - The frozen check of sign-off takes a start database with cells, and the level builds no
+       1.4 database for it.
+     - An own check compares outline, pin shapes and order with the committed 1.4 pin file.
+     - ``make check-pins``, ``make negative-pins``
+     - Passed on R32 (340 pins).
+
 Sources
 -------
 

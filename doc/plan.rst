@@ -686,3 +686,29 @@ database, in this order:
 The census fails above 3,588 hold cells on the final DEF (half of release 1.3's 7,176). The
 level's own checks are those of 1.3 with the census, and CI builds it through detailed routing
 after the 1.3.1 change.
+
+Commit order and the first snapshot (release 1.5)
+-------------------------------------------------
+
+Release 1.5 is the function of release 1.4 with two mends, built anew from synthesis to GDS with
+the flow settings of 1.4 as the level ``evenlode_rvd_order`` in ``build/order``. Its source is the
+1.3.1 patched copy with ``eco/order_rtl.patch`` and ``eco/order_tb.patch``. The floorplan restores
+the pin shapes of the signed-off 1.4 DEF from ``flow/evenlode_rvd_order/pins.def``, which
+``make order-pins`` writes from that DEF, so the level needs no earlier layout. ``make signoff``
+and CI build this level alone. The earlier levels, the functional ECO of 1.1 and the metal-only
+change of 1.3.1 keep their rules and scripts in the tree, outside both, and were last built and
+signed off at tag ``v1.4``.
+
+The dispatcher keeps the order in which the ports saw a sof header and a commit request. Each
+beat that its input slice takes while the core sees the request is marked, and every mark clears
+when the request ends. Only a marked sof header waits for the load, and the load condition holds
+only while no unmarked beat is in the slice, its skid register or the beat register. A frame
+whose sof header came first therefore finishes with the old set before the load. The request
+reaches the core through a two-flop synchronizer, which leaves a window of 4 ``clk`` cycles after
+the ``ring_clk`` edge that takes the commit, in which a header may take either set.
+
+The ring reset sets the acknowledge of the status snapshot instead of clearing it. The core then
+drops its request during the reset and loads its hold register from the live values only after
+acknowledge has fallen, once the ring side has left its reset. The first snapshot after the reset
+therefore holds values from after it, and arrives within 5 ``ring_clk`` cycles after the internal
+ring reset rises.
