@@ -7,8 +7,9 @@ shape on M8, M9, V7, V8, V9 or Pad.
 
 Every figure in these notes names the run that made it. Release 1.1 (commit b5169d1, runs R07
 and R08), release 1.2 (the 1.15 GHz grade, runs R09 to R12), release 1.3 (the tape-out base with
-spare cells, commit ba1e514, runs R13 and R14) and release 1.3.1 (its metal change, R15 to R18) are described in their
-own sections below; the rest of these notes holds for every release unless it says otherwise. Release 1.0 is commit 9d72ba3, whose
+spare cells, commit ba1e514, runs R13 and R14), release 1.3.1 (its metal change, R15 to R18), release
+1.4 (the base built anew, R19 to R31) and release 1.5 (the present part, R32 and later) are described
+in their own sections below; the rest of these notes holds for every release unless it says otherwise. Release 1.0 is commit 9d72ba3, whose
 sign-off under the release bars (run R06, from a clean checkout) passed. R06 built the same layout as
 R05 and gave the same figures. R05 is the layout of commit 151a724, built from a clean checkout, and
 its whole sign-off run. Every check of that run passed except the record
@@ -221,9 +222,9 @@ fewer hold cells, less cell area and less power (level ``evenlode_rvd_recovery``
 configuration ``signoff/evenlode_rvd_recovery.toml``, built by ``make recovery-gds``). It takes
 the place of release 1.3.1 on the chip. Firmware sees release 1.3.1: the same registers, the same
 saturating counters and the same ID, so it cannot tell the two apart by ID. The figures below
-come from its first recorded sign-off run (R29), which passed every check but the goals check,
-whose power goal was written in a form the check could not read; the release run is still to
-come, so the views are not yet those of a released part.
+come from its recorded sign-off run (R30, SIGNOFF PASS), whose figures equal those of the first
+recorded run (R29). The run under the release bars from a clean checkout (R31)
+also passed, with the same figures, and release 1.4 is commit 4ebac4b (tag ``v1.4``).
 
 What stays: ports, pin shapes and order, outline and keep-out (compared with the 1.3.1 routed DEF
 in its ``[frozen]`` table), the M7 feed points (release 1.1's power sources), the port budgets, the
@@ -232,7 +233,7 @@ ring clock, the shift mode, the constraints and the function.
 What changes for the chip:
 
 * The tree is built anew, with BUFx6f leaves and the SRAM clocks two tree levels above their
-  launching registers, so the mean clock arrival at the port registers moves (R29 sign-off):
+  launching registers, so the mean clock arrival at the port registers moves (R30 sign-off):
 
   .. list-table::
      :header-rows: 1
@@ -256,7 +257,7 @@ What changes for the chip:
 
   The 296 ``clk`` port registers lie within 18.3 ps of the mean at SS; the clock skew is
   44.1 ps and the largest clock slew 34.5 ps at TT.
-* Power on the workload is 138.8 mW at TT (R29; 1.3.1: 143.3 mW), 38.97 mW of it in the
+* Power on the workload is 138.8 mW at TT (R30; 1.3.1: 143.3 mW), 38.97 mW of it in the
   standard cells (1.3.1: 43.44 mW) and 2.466 mW leakage. The static drop is 2.549% (1.3.1:
   2.666%).
 * The scan chains keep their members, lengths and ports (chains 0 to 6 hold 1,753 flops, 7 to 14

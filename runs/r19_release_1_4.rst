@@ -432,3 +432,20 @@ equals R29's in the table above. The run added ``cell_power_mw`` to the 15 recor
 R29 in ``runs/signoff.csv`` (commit 4ebac4b), and ``make release-databases`` now builds the 1.4
 DEF and holds it by its hash (``66ff1689…``) with the other releases.
 
+R31 Release run
+---------------
+
+``make signoff-1.4 SIGNOFF_FLAGS=--release`` in a clean clone of commit 4ebac4b beside the lock,
+with an empty HOME and an empty build folder, took 128 minutes. ``make release-databases`` rebuilt
+the 1.0, 1.1, 1.2, 1.3, 1.3.1 and 1.4 DEFs from nothing and each matched its hash in
+``runs/release_defs.sha256`` (1.4: ``66ff1689…``, the third identical rebuild of R28's DEF). The
+own checks of the level passed, the EMPTY saturation test passed on the 1.3.1 RTL in 547 s, and
+the sign-off ended::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS evenlode_rvd_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals R30's (setup +18.1 ps at SS, hold +8.9 ps at FF, 138.83 mW with 38.97 mW in
+the standard cells, leakage 2.466 mW, 20,109.2 um2, drop 2.549%). Release 1.4 is commit 4ebac4b,
+tag ``v1.4``.
+

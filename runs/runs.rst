@@ -286,3 +286,30 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - 20,109
+   * - R31 release 1.4, release
+     - 4ebac4b
+     - GDS, release sign-off, PASS
+     - +18.1 (sign-off, SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 0
+     - 0
+     - 20,109
+   * - R32 release 1.5, layout
+     - 1ad7e1f
+     - GDS, own checks pass
+     - +11 (router's extraction, SS)
+     - 0
+     - +12 (router's extraction, FF)
+     - 0
+     - 0
+     - -
+   * - R33 release 1.5, slack and frozen on R32
+     - 1ad7e1f
+     - sign-off slack PASS, frozen cannot read the pin file
+     - +19.7 (sign-off, SS)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0
+     - -
