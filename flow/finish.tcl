@@ -47,13 +47,17 @@ proc instance_slack {name} {
 # Threshold recovery after a setup repair, first to RVT from LVT and SLVT, then to LVT from SLVT.
 # Cells on timed data paths change in bands of falling setup slack above the stage's floor; a
 # cell whose slack then lies below the floor goes back, and a band that still lowers the worst
-# slack is taken back whole.
+# slack is taken back whole, unless a level allows the stage a tolerance on that worst slack.
 proc recover_thresholds {stage} {
-  global recovery_floors recovery_bands
+  global recovery_floors recovery_bands recovery_tolerances
   if {![dict exists $recovery_floors $stage]} {
     return
   }
   set floor [dict get $recovery_floors $stage]
+  set tolerance 0.0
+  if {[info exists recovery_tolerances] && [dict exists $recovery_tolerances $stage]} {
+    set tolerance [dict get $recovery_tolerances $stage]
+  }
   set db [ord::get_db]
   foreach {target faster} {R {L SL} L {SL}} {
     set candidates {}
@@ -108,7 +112,7 @@ proc recover_thresholds {stage} {
           break
         }
       }
-      if {[worst_slack -max] < min($worst_before, $floor)} {
+      if {[worst_slack -max] < min($worst_before - $tolerance, $floor)} {
         foreach candidate $batch {
           lassign $candidate name master
           replace_cell $name $master
