@@ -73,3 +73,41 @@ The frozen check reads its start as a database with cells, and the level builds 
 database, so the configuration has no ``[frozen]`` table; ``make check-pins`` compares the
 outline, pin shapes and pin order with the committed file instead (``make negative-pins`` moves
 one pin by a track and sees it fail).
+
+R34 Recorded sign-off run on R32
+--------------------------------
+
+``make signoff-1.5 SIGNOFF_FLAGS=--record`` on R32's layout (own checks, the EMPTY saturation
+test in 482 s, the three-lane and 64 power-up runs, then the whole sign-off, 86 minutes) ended in
+SIGNOFF FAIL: every check passed but goals, which missed one item::
+
+   FAIL  goals        10 of 11 items passed, 0 s
+           fail leakage_power_mw: 2.5076 (at most 2.498)
+
+Setup +19.7, +170.7 and +234.1 ps at SS, TT and FF, hold +28.0, +18.2 and +9.9 ps, 140.08 mW on
+the workload with 40.18 mW in the standard cells (goal 41.70), 20,184.7 um2 (goal 20,603), drop
+2.613% (goal 2.6662), bench 3.959 pixels per cycle, mutants 96.7% and 95%, coverage 99.6% and
+99.4%, gatesim, routing, DRC and LVS passed. The census of R32 shows the cause: 10,671 SLVT cells
+(0.146 mW of the 0.180 mW of standard-cell leakage by the tool's estimate), against 5,139 in 1.4.
+The threshold recovery on global routes had 22,845 candidates and kept none: the repair before it
+left the worst setup slack at 10 ps by that view, under the floor of 17.8 ps, and a band that
+lowers a worst slack under the floor at all is given back, so its first band went back. The
+record rows of R34 were not kept.
+
+R35 Layout with threshold recovery on the routed database
+---------------------------------------------------------
+
+The level now also recovers thresholds on the routed database (``flow/evenlode_rvd_order/
+clock.tcl``): floor 20 ps by the router's extraction, which read the worst setup path 8.7 ps
+below sign-off on R32, and a tolerance of 0.5 ps by which a band may lower the worst slack that
+lies under the floor (``recovery_tolerances`` in ``recover_thresholds``, ``flow/finish.tcl``).
+Every stage before the routed one came out as in R32. The routed stage swapped 4,947 cells to
+RVT and 3,262 from SLVT to LVT, changed 8,775 cells in all with its hold repair, and rerouted
+20,558 nets with no violation, in 307 s; setup +10 ps at SS and hold +11 ps at FF by the router's
+extraction. DEF SHA-256 ``184b8b96…``, in ``runs/release_defs.sha256`` in the place of R32's.
+Every own check passed on R35 (``make order-own-checks``), with SLVT 5,634 cells (4.9%), 2,350
+hold cells and the tool's estimate of standard-cell leakage 0.142 mW against R32's 0.180 mW. A
+full CI run (``.ci/run``) in a clean clone of commit faddf62 with an empty HOME passed in 1,134 s
+beside R36 and rebuilt the same DEF. An earlier CI run of commit 21b2a91 passed in 731 s and
+rebuilt R32's DEF.
+

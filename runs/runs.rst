@@ -313,3 +313,22 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - -
+   * - R34 release 1.5, record on R32
+     - 1ad7e1f
+     - GDS, whole sign-off, FAIL (goals: leakage 2.5076 mW over 2.498)
+     - +19.7 (sign-off, SS)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0
+     - 20,185
+   * - R35 release 1.5, layout with recovery on the routed database
+     - faddf62
+     - GDS, own checks pass
+     - +10 (router's extraction, SS)
+     - 0
+     - +11 (router's extraction, FF)
+     - 0
+     - 0
+     - -
+
