@@ -274,6 +274,50 @@ What changes for the chip:
   ``doc/units_recovery.png`` shows the placed units with the spare clusters, and
   ``doc/tree_recovery.png`` the tree's cells by level (``make recovery-pictures``).
 
+Release 1.5
+-----------
+
+Release 1.5 is the present 1.05 GHz part: the function of release 1.4 with two mends, built anew
+from synthesis to GDS with the flow settings of 1.4 (level ``evenlode_rvd_order``, sign-off
+configuration ``signoff/evenlode_rvd_order.toml``, built by ``make order-gds``). It takes the
+place of release 1.4 on the chip. The figures below come from its recorded sign-off run (R36).
+
+What changes for firmware and the stream source:
+
+* A frame whose sof header was transferred before a commit was written keeps the old settings to
+  its end, and the load waits until that frame has left the block. A sof header transferred
+  within 4 ``clk`` cycles after the ``ring_clk`` edge that takes the commit may start its frame
+  with either set. In releases 1.1 to 1.4 a commit written after such a header, while the header
+  waited for a lane, a reorder slot or the empty tiles of a mid-frame sof, could take effect in
+  its frame.
+* The first status snapshot after a ring reset or power-up holds values from after the reset and
+  arrives within 5 ``ring_clk`` cycles after the internal ring reset rises. Releases 1.1 to 1.4
+  could return values from before the reset, or the power-up state, in that first snapshot.
+* ID stays 0x52564402, so firmware cannot tell release 1.5 from 1.3.1 or 1.4 by ID.
+
+What stays: ports, pin shapes and order, outline and keep-out (restored from
+``flow/evenlode_rvd_order/pins.def``, the pins of the 1.4 DEF, and compared with it by ``make
+check-pins``), the M7 feed points, the port budgets, the ring clock, the shift mode, the
+constraints and the rest of the function.
+
+What changes for the chip, as for any new layout:
+
+* The placement, tree and scan order are new, so the mean clock arrival at the port registers
+  moves (R36 sign-off): ``clk`` 356.8, 271.2 and 223.2 ps at SS, TT and FF, ``ring_clk``
+  237.9, 183.4 and 152.9 ps. The 296 ``clk`` port registers lie within 17.7 ps of
+  the mean at SS; the clock skew is 40.8 ps and the largest clock slew 31.6 ps.
+* Power on the workload is 139.7 mW at TT, 39.84 mW of it in the standard cells and
+  2.465 mW leakage. The static drop is 2.604%.
+* The scan chains keep their members, lengths and ports, with a new order within each chain
+  (``build/order/layout/scan_chains.tsv``), so test patterns must be generated again.
+* The block carries 180 spare clusters (2,520 cells, 301.8 um2), every flop within 13.02 um of a
+  cluster centre; the map is the hand-off view ``evenlode_rvd_spares.tsv``, and a later metal
+  change starts from the 1.5 DEF and this map.
+* 2,350 hold cells in the final DEF (1.4: 1,895).
+* ``make handoff`` writes the 13 views in ``build/order/layout/handoff``. The pictures
+  ``doc/units_order.png`` and ``doc/layout_order.png`` show the placed units and the routed layout
+  (``make order-pictures``).
+
 Views
 -----
 

@@ -111,3 +111,67 @@ full CI run (``.ci/run``) in a clean clone of commit faddf62 with an empty HOME 
 beside R36 and rebuilt the same DEF. An earlier CI run of commit 21b2a91 passed in 731 s and
 rebuilt R32's DEF.
 
+R36 Recorded sign-off run on R35
+--------------------------------
+
+``make order-signoff-run SIGNOFF_FLAGS=--record`` on R35's layout (commit faddf62), with the own
+checks of the level run beside it and passing, took 94 minutes and ended::
+
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS evenlode_rvd_order: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Release 1.5 (R36) against release 1.4 (R30)
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (R30)
+     - 1.5 (R36)
+   * - Setup at SS, TT, FF (ps)
+     - +18.1, +157.9, +226.4
+     - +17.4, +154.7, +222.2
+   * - Hold at SS, TT, FF (ps)
+     - +29.1, +19.4, +8.9
+     - +30.6, +18.3, +10.1
+   * - Shift mode setup at SS (ns)
+     - +4.04
+     - +3.99
+   * - Placed cells, synthesized cells
+     - 115,416, 103,035
+     - 115,581, 102,425
+   * - Cell area (um2), utilization
+     - 20,109.2, 59.73%
+     - 20,184.6, 59.83%
+   * - Power at TT (mW): total, standard cells, leakage
+     - 138.83, 38.97, 2.466
+     - 139.7, 39.84, 2.465
+   * - Power at TT (mW): clock, flops, logic, macros
+     - 11.63, 14.34, 13.00, 99.86
+     - 12.34, 14.40, 13.09, 99.90
+   * - Mean ``clk`` arrival at the port registers, SS, TT, FF (ps)
+     - 332.0, 251.6, 206.8
+     - 356.8, 271.2, 223.2
+   * - Port-register skew at SS / clock skew (ps)
+     - 18.3 / 44.1
+     - 17.7 / 40.8
+   * - Largest clock slew (ps)
+     - 34.5
+     - 31.6
+   * - Static drop
+     - 2.549%
+     - 2.604%
+   * - Wire length (um), vias
+     - 974,609, 1,341,508
+     - 980,717, 1,337,542
+   * - Hold cells, SLVT cells
+     - 1,895, 5,139
+     - 2,350, 5,634
+   * - Bench, mutants, coverage
+     - 3.959; 96.7%, 95%; 99.6%, 99.2%
+     - 3.959; 96.7%, 95%; 99.6%, 99.4%
+
+Every goal held: leakage 2.465 mW (at most 2.498), standard-cell power 39.84 mW (at most 41.70), area
+20,184.6 um2 (at most 20,603), setup +17.4 ps at SS (at least +15), hold +10.1 ps at FF (at least +7), drop
+2.604% (at most 2.6662%; VDD 2.53%, VSS 2.60%). Routing 0 violations, 0 opens, 0 shorts; DRC, LVS
+and gatesim (24 of 24) passed. The run wrote its 16 record figures to ``runs/signoff.csv``. The
+run under the release bars from a clean checkout (``make signoff-1.5 SIGNOFF_FLAGS=--release``)
+and the tag ``v1.5`` remain.

@@ -331,4 +331,13 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 0
      - -
+   * - R36 release 1.5, record on R35
+     - faddf62
+     - GDS, whole sign-off, PASS
+     - +17.4 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 20,184
 

@@ -59,6 +59,22 @@ evenlode_rvd_metal1,setup_slack_ns,0.017974
 evenlode_rvd_metal1,synth_cells,103035
 evenlode_rvd_metal1,timed_endpoints,120746
 evenlode_rvd_metal1,wire_length_um,1.03433e+06
+evenlode_rvd_order,bench_preview_pixels_per_cycle,3.959
+evenlode_rvd_order,cell_area_um2,20184.6
+evenlode_rvd_order,cell_power_mw,39.8364
+evenlode_rvd_order,core_area_um2,70192.6
+evenlode_rvd_order,die_area_um2,72563.6
+evenlode_rvd_order,die_aspect,1.58687
+evenlode_rvd_order,excepted_endpoints,4516
+evenlode_rvd_order,exceptions,18
+evenlode_rvd_order,hold_slack_ns,0.010055
+evenlode_rvd_order,max_delays_ns,10.952
+evenlode_rvd_order,period_ns,0.952
+evenlode_rvd_order,power_mw,139.732
+evenlode_rvd_order,setup_slack_ns,0.017433
+evenlode_rvd_order,synth_cells,102425
+evenlode_rvd_order,timed_endpoints,120758
+evenlode_rvd_order,wire_length_um,980717
 evenlode_rvd_recovery,bench_preview_pixels_per_cycle,3.959
 evenlode_rvd_recovery,cell_area_um2,20109.2
 evenlode_rvd_recovery,cell_power_mw,38.9679
