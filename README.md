@@ -131,7 +131,7 @@ are R07's, the recorded run, which R08 matched; R08 alone had the twelve bench r
 Release 1.0 is commit 9d72ba3 (tag `v1.0`), signed off under the release bars in run R06. Its RTL
 is unchanged. At tag `v1.4`, `make signoff` rebuilt the 1.0 DEF (R06), the 1.1 DEF (R07), the 1.2
 DEF (R11), the 1.3 DEF (R13), the 1.3.1 DEF (R17) and the 1.4 DEF (R28) and compared them with
-the hashes in `runs/release_defs.sha256`, which also holds the 1.5 DEF (R32). The 1.1 flow starts
+the hashes in `runs/release_defs.sha256`, which also holds the 1.5 DEF (R35). The 1.1 flow starts
 from the 1.0 database, 1.3.1 from the 1.3 database, 1.4 takes its pins from the 1.3.1 database,
 and 1.5 from the committed pin file of the 1.4 DEF.
 
@@ -289,7 +289,7 @@ The project needs the ASAP7 kit and the flow scripts in `$FLOW_HOME`, the tools 
 | `make synth`, `make place`, `make final`, `make gds` | The flow of the 1.0 level, stage by stage; each stage reruns only when its inputs change (`make order-synth`, `order-place`, `order-final` for 1.5) |
 | `make own-checks` | The project's own checks on the final 1.0 layout |
 | `make check-negatives` | Each own check on a bad input, where it must fail (about 20 minutes) |
-| `make signoff` | Release 1.5 from a clean checkout to GDS, its DEF held to the hash of R32, its own checks, the EMPTY saturation, three-lane and power-up tests, and its whole sign-off run (`make signoff-1.5`; `SIGNOFF_FLAGS=--record` writes the record, `--release` applies the release bars, which compare with it). `make signoff-earlier` holds the rules of the earlier releases, last run at tag `v1.4` |
+| `make signoff` | Release 1.5 from a clean checkout to GDS, its DEF held to the hash of R35, its own checks, the EMPTY saturation, three-lane and power-up tests, and its whole sign-off run (`make signoff-1.5`; `SIGNOFF_FLAGS=--record` writes the record, `--release` applies the release bars, which compare with it). `make signoff-earlier` holds the rules of the earlier releases, last run at tag `v1.4` |
 | `make eco1-layout`, `make eco1-gds` | Release 1.1: the patched copy, its synthesis and the ECO stage on the routed 1.0 database |
 | `make eco1-bench`, `make eco1-own-checks`, `make eco1-signoff` | The testbench, the own checks and the whole sign-off of release 1.1 |
 | `make g1150-final`, `make g1150-gds`, `make g1150-own-checks` | Release 1.2: the grade's layout in `build/1150`, its GDS and its own checks |
