@@ -8,7 +8,7 @@ shape on M8, M9, V7, V8, V9 or Pad.
 Every figure in these notes names the run that made it. Release 1.1 (commit b5169d1, runs R07
 and R08), release 1.2 (the 1.15 GHz grade, runs R09 to R12), release 1.3 (the tape-out base with
 spare cells, commit ba1e514, runs R13 and R14), release 1.3.1 (its metal change, R15 to R18), release
-1.4 (the base built anew, R19 to R31) and release 1.5 (the present part, R32 and later) are described
+1.4 (the base built anew, R19 to R31) and release 1.5 (the present part, commit 236cf31, R32 to R37) are described
 in their own sections below; the rest of these notes holds for every release unless it says otherwise. Release 1.0 is commit 9d72ba3, whose
 sign-off under the release bars (run R06, from a clean checkout) passed. R06 built the same layout as
 R05 and gave the same figures. R05 is the layout of commit 151a724, built from a clean checkout, and
@@ -281,6 +281,8 @@ Release 1.5 is the present 1.05 GHz part: the function of release 1.4 with two m
 from synthesis to GDS with the flow settings of 1.4 (level ``evenlode_rvd_order``, sign-off
 configuration ``signoff/evenlode_rvd_order.toml``, built by ``make order-gds``). It takes the
 place of release 1.4 on the chip. The figures below come from its recorded sign-off run (R36).
+The run under the release bars from a clean checkout (R37, commit 236cf31, tag ``v1.5``) passed
+with the same figures.
 
 What changes for firmware and the stream source:
 

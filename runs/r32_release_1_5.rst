@@ -173,5 +173,26 @@ Every goal held: leakage 2.465 mW (at most 2.498), standard-cell power 39.84 mW 
 20,184.6 um2 (at most 20,603), setup +17.4 ps at SS (at least +15), hold +10.1 ps at FF (at least +7), drop
 2.604% (at most 2.6662%; VDD 2.53%, VSS 2.60%). Routing 0 violations, 0 opens, 0 shorts; DRC, LVS
 and gatesim (24 of 24) passed. The run wrote its 16 record figures to ``runs/signoff.csv``. The
-run under the release bars from a clean checkout (``make signoff-1.5 SIGNOFF_FLAGS=--release``)
-and the tag ``v1.5`` remain.
+run under the release bars follows.
+
+R37 Release run
+---------------
+
+``make signoff-1.5 SIGNOFF_FLAGS=--release`` in a clean clone of commit 236cf31 beside the lock,
+with an empty HOME and an empty build folder, took 132 minutes (01:40 to 03:52 UTC). The layout
+was built from nothing and its DEF matched the 1.5 hash in ``runs/release_defs.sha256``
+(``184b8b96…``; the CI runs of faddf62 and 236cf31 built the same DEF). The
+GDS differs from R35's only in the creation and modification dates of the library and its 288
+structures (record by record, the other 25,419,507 records are equal). The own checks of the level
+passed (``make order-own-checks``), the EMPTY saturation test passed on the 1.5 RTL in 594 s
+(16,811,520 output beats checked), ``make order-lanes3`` and ``make order-power-up`` (64 seeds)
+passed, and the sign-off, about 103 minutes of the whole, ended::
+
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS evenlode_rvd_order: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of its report equals R36's but the simulator's run time (18.9 s against 16.1 s), the
+run times of the checks and the GDS hash above. Release 1.5 is commit 236cf31, tag ``v1.5``.
+A ``.ci/run`` in a clean clone of the same commit with an empty HOME passed in 17 minutes beside
+it.

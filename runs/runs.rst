@@ -341,3 +341,12 @@ SS corner, hold at the FF corner; ``-`` means not measured in that run.
      - 0
      - 20,184
 
+   * - R37 release 1.5, release
+     - 236cf31
+     - GDS, release sign-off, PASS
+     - +17.4 (sign-off, SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 20,184

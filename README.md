@@ -46,9 +46,12 @@ passed every check but goals, whose leakage goal it missed by 0.010 mW with twic
 cells; the level now also recovers thresholds on the routed database (layout R35, commit
 faddf62, 8,209 cells to slower thresholds, no router violation). Its recorded sign-off run (R36,
 `--record`, on R35's layout) ended in SIGNOFF PASS with 28 checks passed and goals 11 of 11: setup +17.4 ps at SS, hold +10.1 ps at
-FF, 39.84 mW of standard-cell power and 2.465 mW leakage, with 2,350 hold cells. The run
-under the release bars and the tag `v1.5` are still to come. The 1.5 figures below are R36's. Records are in
-`runs/r32_release_1_5.rst`.
+FF, 39.84 mW of standard-cell power and 2.465 mW leakage, with 2,350 hold cells. The run under
+the release bars from a clean checkout of commit 236cf31 (R37, `make signoff-1.5
+SIGNOFF_FLAGS=--release`) rebuilt the 1.5 DEF to its hash, passed the own checks, the EMPTY
+saturation, three-lane and power-up tests, and ended in SIGNOFF PASS with 29 checks passed, record
+18 of 18 and none open; its figures equal R36's. Release 1.5 is commit 236cf31 (tag `v1.5`). The
+1.5 figures below are R36's. Records are in `runs/r32_release_1_5.rst`.
 
 `make signoff`, `make handoff` and CI build release 1.5 alone. The earlier releases are built and
 signed off from their tags (`v1.0` to `v1.4`); their level rules, the functional ECO stage of 1.1
@@ -219,12 +222,11 @@ negative runs, the level built from its own source with the 1.4 pins from a comm
 pin check `make check-pins`, `make negative-pins`), the own checks (`make order-own-checks`), the
 hand-off views and pictures, review rows C1 to C5, CI with release 1.5 alone (1,134 s for `.ci/run`
 in a clean clone of commit faddf62 with an empty HOME, beside a sign-off run, which rebuilt the
-R35 DEF), and its recorded sign-off (R36).
+R35 DEF), its recorded sign-off (R36) and its sign-off under the release bars from a clean
+checkout (R37, tag `v1.5`).
 
 Open, and listed:
 
-- Release 1.5 is not yet released: the run under the release bars from a clean checkout
-  (`make signoff-1.5 SIGNOFF_FLAGS=--release`) and the tag `v1.5` remain.
 - ID stays 0x52564402 in 1.5, so firmware cannot tell 1.5 from 1.3.1 or 1.4 by ID.
 - The ports cannot show that every lane and slot was full, or that empty tiles were still being
   inserted, when a commit point of the 1.5 test was taken (review row C3); the three-lane top runs
