@@ -18,6 +18,7 @@ ci-all: ci-order-function ci-order-tests ci-order-early ci-order-routed formal-m
 # the 1.5 tests that stand outside the bench list
 ci-order-tests: order-src
 	$(CHECK) order-lanes3 $(MAKE) order-lanes3
+	$(CHECK) order-lanes3-verilated $(MAKE) order-lanes3-verilated
 	$(CHECK) order-power-up $(MAKE) order-power-up
 
 ci-order-function: model-check order-src
@@ -100,6 +101,7 @@ signoff-1.5: order-database
 	$(MAKE) order-own-checks
 	$(CHECK) order-empty-saturation $(MAKE) order-empty-saturation
 	$(CHECK) order-lanes3 $(MAKE) order-lanes3
+	$(CHECK) order-lanes3-verilated $(MAKE) order-lanes3-verilated
 	$(CHECK) order-power-up $(MAKE) order-power-up
 	$(MAKE) order-signoff-run
 

@@ -47,6 +47,38 @@ $(eval $(call bench_alone,order-empty-saturation,$(ORDER_DIR)/bench,$(ORDER_RTL_
 # Commit order at three lanes, by a second top that sets the design's lane count
 $(eval $(call bench_alone,order-lanes3,$(ORDER_DIR)/bench,$(ORDER_RTL_LIST),$(ORDER_BENCH_LIST),commit,$(ORDER_SRC)/tb/rvd_lanes_override.sv --top rvd_lanes_override,$(ORDER_SRC)/done))
 
+# The three-lane top built through the simulator's Verilator interface, which follows Verilator,
+# in which sign-off runs the bench. Its commit points must match those of the simulator's own
+# three-lane run line for line, which shows that the lane count was set in both.
+# $(1): build folder, $(2): source copy with rtl/ and tb/
+order_verilate_lanes3 = $(SIM_VERILATE) --Mdir $(1) -o lanes3 -f $(2)/rtl/files.f -f rtl/models.f \
+  -f $(2)/tb/files.f $(2)/tb/rvd_lanes_override.sv > $(1)/build.log 2>&1 \
+  || { echo "bench: the three-lane top did not build, see $(1)/build.log"; exit 1; }
+
+ORDER_LANES3_VL = $(ORDER_DIR)/bench/lanes3_verilated
+
+.PHONY: order-lanes3-verilated
+
+order-lanes3-verilated: $(ORDER_LANES3_VL)/pass
+
+$(ORDER_LANES3_VL)/pass: $(ORDER_SRC)/done rtl/models.f $(ORDER_DIR)/bench/order-lanes3.pass
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@start=$$(date +%s); $(call order_verilate_lanes3,$(@D),$(ORDER_SRC)); \
+	log=$(@D)/run.log; $(@D)/lanes3 +test=commit > $$log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -ne 0 ] || ! grep -q -x 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	  echo "bench: order-lanes3-verilated FAILED (exit $$status) after $$seconds s, see $$log"; exit 1; \
+	fi; \
+	points=$$(grep -c 'commit_order point' $$log); \
+	grep 'commit_order' $(ORDER_DIR)/bench/order-lanes3.log > $(@D)/points.expected; \
+	grep 'commit_order' $$log > $(@D)/points.got; \
+	if [ $$points -eq 0 ] || ! diff $(@D)/points.expected $(@D)/points.got > $(@D)/points.diff; then \
+	  echo "bench: order-lanes3-verilated FAILED: its $$points commit point lines differ from order-lanes3's, see $(@D)/points.diff"; exit 1; \
+	fi; \
+	echo "bench: order-lanes3-verilated passed in $$seconds s, $$points commit point lines as in order-lanes3, $$(grep -h -o 'commit: .*' $$log | tail -1)"
+	@touch $@
+
 # Status reads after power-up, each seed from another random start state of the design
 ORDER_POWER_UP_SEEDS ?= $(shell seq 1 64)
 

@@ -590,8 +590,12 @@ C1 is serious, the others minor.
    * - C4
      - The busy-lane fault shows only when the long tiles fill every lane.
      - Point 6 at five lanes and point 7 at three.
-     - ``test=commit``, ``make order-lanes3``
-     - Passed; the three-lane top runs in the simulator only, not in Verilator.
+     - ``test=commit``, ``make order-lanes3``, ``make order-lanes3-verilated``,
+       ``make negative-order-lanes3-verilated``
+     - Passed in the simulator and in its Verilator form, whose 16 commit point lines equal the
+       simulator's (that check failed on a copy of the simulator's log without point 7); on the
+       1.3.1 RTL the Verilator form fails at point 0. Verilator itself refuses the second top
+       ("defparam with more than one dot"), so the three-lane top has not run there.
    * - C5
      - The frozen check of sign-off takes a start database with cells, and the level builds no
        1.4 database for it.

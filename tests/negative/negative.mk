@@ -2,7 +2,7 @@ NEGATIVE_DIR = build/negative
 NEGATIVE_FROM ?= $(LAYOUT_DIR)
 NEGATIVE_EXPECT = tests/negative/expect_fail.sh
 NEGATIVE_CASES = seven-layer-removed seven-layer-changed layers straps vt floorplan keepout clock feed-points \
-  spares census pins order-commit order-snapshot order-power-up mask-diff grade-sdc slack scan-shift reset-x equivalence formal
+  spares census pins order-commit order-lanes3-verilated order-snapshot order-power-up mask-diff grade-sdc slack scan-shift reset-x equivalence formal
 
 # The checks run on the technology and synthesis as they are, and their stamps are kept
 # apart, so that a bad input never starts a rebuild or changes the stamps of the real runs.
@@ -125,6 +125,13 @@ $(NEGATIVE_ORDER_OLD)/done: $(wildcard eco/order_tb.patch)
 negative-order-commit: $(NEGATIVE_ORDER_OLD)/done
 	@$(NEGATIVE_EXPECT) order-commit $(NEGATIVE_DIR)/order_commit.log -e 'ERROR preview: beat [0-9]+ got' \
 	  -- $(NEGATIVE_ORDER_SIM) +test=commit
+
+negative-order-lanes3-verilated: $(NEGATIVE_ORDER_OLD)/done
+	@rm -rf $(NEGATIVE_ORDER_OLD)_lanes3
+	@mkdir -p $(NEGATIVE_ORDER_OLD)_lanes3
+	@$(call order_verilate_lanes3,$(NEGATIVE_ORDER_OLD)_lanes3,$(NEGATIVE_ORDER_OLD))
+	@$(NEGATIVE_EXPECT) order-lanes3-verilated $(NEGATIVE_DIR)/order_lanes3_verilated.log \
+	  -e 'ERROR preview: beat [0-9]+ got' -- $(NEGATIVE_ORDER_OLD)_lanes3/lanes3 +test=commit
 
 negative-order-snapshot: $(NEGATIVE_ORDER_OLD)/done
 	@$(NEGATIVE_EXPECT) order-snapshot $(NEGATIVE_DIR)/order_snapshot.log \

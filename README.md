@@ -230,7 +230,8 @@ Open, and listed:
 - ID stays 0x52564402 in 1.5, so firmware cannot tell 1.5 from 1.3.1 or 1.4 by ID.
 - The ports cannot show that every lane and slot was full, or that empty tiles were still being
   inserted, when a commit point of the 1.5 test was taken (review row C3); the three-lane top runs
-  in the simulator only, not in Verilator (C4).
+  in the simulator and in its Verilator form (`make order-lanes3-verilated`), but Verilator itself
+  refuses the second top's cross-hierarchy `defparam`, so it has not run there (C4).
 - The frozen check of sign-off needs a start database with cells, so 1.5's pins are held by the
   own pin check against the committed pin file instead (C5).
 - The power-up test leaves the design's own assertions out, since they fire on the random start
@@ -284,14 +285,14 @@ The project needs the ASAP7 kit and the flow scripts in `$FLOW_HOME`, the tools 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks; the testbench, coverage and mutants of release 1.5 in sign-off; its three-lane and power-up tests; release 1.5 through detailed routing with its early sign-off, slack gate, census, spare, pin, scan, feed-point and equivalence checks; and the mutant proofs |
+| `make ci` | The test command: model checks; the testbench, coverage and mutants of release 1.5 in sign-off; its three-lane test in the simulator and in its Verilator form, and its power-up test; release 1.5 through detailed routing with its early sign-off, slack gate, census, spare, pin, scan, feed-point and equivalence checks; and the mutant proofs |
 | `make bench` | The testbench in the simulator |
 | `make order-gds`, `make order-own-checks`, `make order-signoff-run`, `make order-pictures` | Release 1.5: the level in `build/order`, its GDS, own checks, whole sign-off and pictures |
-| `make order-bench`, `make order-lanes3`, `make order-power-up`, `make order-empty-saturation` | The twelve runs of the 1.5 bench, the commit-order test at three lanes, the status test from 64 random power-up states, and the EMPTY saturation test on the 1.5 RTL |
+| `make order-bench`, `make order-lanes3`, `make order-lanes3-verilated`, `make order-power-up`, `make order-empty-saturation` | The twelve runs of the 1.5 bench, the commit-order test at three lanes (in the simulator, and in its Verilator form with the same commit points), the status test from 64 random power-up states, and the EMPTY saturation test on the 1.5 RTL |
 | `make synth`, `make place`, `make final`, `make gds` | The flow of the 1.0 level, stage by stage; each stage reruns only when its inputs change (`make order-synth`, `order-place`, `order-final` for 1.5) |
 | `make own-checks` | The project's own checks on the final 1.0 layout |
 | `make check-negatives` | Each own check on a bad input, where it must fail (about 20 minutes) |
-| `make signoff` | Release 1.5 from a clean checkout to GDS, its DEF held to the hash of R35, its own checks, the EMPTY saturation, three-lane and power-up tests, and its whole sign-off run (`make signoff-1.5`; `SIGNOFF_FLAGS=--record` writes the record, `--release` applies the release bars, which compare with it). `make signoff-earlier` holds the rules of the earlier releases, last run at tag `v1.4` |
+| `make signoff` | Release 1.5 from a clean checkout to GDS, its DEF held to the hash of R35, its own checks, the EMPTY saturation, three-lane (both forms) and power-up tests, and its whole sign-off run (`make signoff-1.5`; `SIGNOFF_FLAGS=--record` writes the record, `--release` applies the release bars, which compare with it). `make signoff-earlier` holds the rules of the earlier releases, last run at tag `v1.4` |
 | `make eco1-layout`, `make eco1-gds` | Release 1.1: the patched copy, its synthesis and the ECO stage on the routed 1.0 database |
 | `make eco1-bench`, `make eco1-own-checks`, `make eco1-signoff` | The testbench, the own checks and the whole sign-off of release 1.1 |
 | `make g1150-final`, `make g1150-gds`, `make g1150-own-checks` | Release 1.2: the grade's layout in `build/1150`, its GDS and its own checks |
