@@ -26,9 +26,9 @@ SIM_RUN = $(SIM) sim --threads $(THREADS)
 # timed binary of a bench with the time unit of sign-off's bench run, built with $(THREADS) jobs
 SIM_VERILATE = $(SIM) verilate --poppy-as-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -j $(THREADS)
-# a random two-state start of the design's flops for seed $(1), with the design's own assertions
-# left out, since they fire on that state before the first reset
-SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(TOP) --two-state-no-assert
+# a random two-state start of the design's flops for seed $(1); the bench switches the design's
+# assertions off until both domains are in reset
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(TOP)
 
 # equivalence
 EQUIV ?= eqcheck
