@@ -580,7 +580,10 @@ C1 is serious, the others minor.
        after the reset.
      - ``test=ring_reset`` (16 resets in traffic), ``make order-power-up`` (64 seeds),
        ``make negative-order-snapshot``, ``make negative-order-power-up``
-     - Passed on the 1.5 RTL; on the 1.3.1 RTL reset 11 and seeds 13, 20, 21 and 26 fail.
+     - Passed on the 1.5 RTL; on the 1.3.1 RTL reset 11 and seeds 13, 20, 21 and 26 fail. The
+       power-up runs keep the design's assertions, off until both domains are in reset; none
+       fired in the 64 seeds on either RTL, and one made always false fired after they were
+       switched on and not before.
    * - C3
      - The ports cannot show that every lane and slot was full, or that the empty tiles were
        still being inserted, when the commit was taken.

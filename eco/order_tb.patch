@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -560,3 +560,138 @@
+@@ -560,3 +560,139 @@
  ports in two-valued runs, as the last row shows. The case of review row E4 passes on both versions of
  the 1.1 patch, and the ports cannot show that it reached the window in which a stale echo could end
  a later transfer. Both runs use seed 1 only.
@@ -87,8 +87,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +reload after the resets is pending, and the counts must read 0 throughout. After that CTRL must
 +clear, STATUS read 0x1 and the counts 0, and DROPPED 1 after a one-beat packet. Before the core pin
 +first falls the core runs from its start state, so the preview checks start at that fall. The
-+design's own assertions are left out of these runs, because they expect the internal reset before
-+their first check and fire on the start state while the core pin is still high.
++design's own assertions are switched off at time 0, because they expect the internal reset before
++their first check and would fire on the start state while the core pin is still high, and switched
++on again at the third edge of each clock after its pin has fallen, once both domains are in reset.
 +
 +Results of the 1.5 tests
 +~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,7 +144,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/evenlode_rvd_tb.sv b/tb/evenlode_rvd_tb.sv
 --- a/tb/evenlode_rvd_tb.sv
 +++ b/tb/evenlode_rvd_tb.sv
-@@ -2433,6 +2433,470 @@
+@@ -2433,6 +2433,488 @@
      $display("[%0t] empty_saturation: %0d output beats checked", $realtime, scoreboard.received);
    endtask
  
@@ -557,8 +558,26 @@ diff -ruN a/tb/evenlode_rvd_tb.sv b/tb/evenlode_rvd_tb.sv
 +    rst_n = core_fall == 0.0 ? 1'b0 : 1'b1;
 +    ring_rst_n = ring_fall == 0.0 ? 1'b0 : 1'b1;
 +    scoreboard.enabled = core_fall == 0.0;
++    // the design's assertions hold from the start state only once both domains are in reset
++    $assertoff(0, dut);
 +    ring.acquire();
 +    fork
++      begin
++        fork
++          begin
++            wait (rst_n === 1'b0);
++            repeat (3)
++              @(posedge clk);
++          end
++          begin
++            wait (ring_rst_n === 1'b0);
++            repeat (3)
++              @(posedge ring_clk);
++          end
++        join
++        $asserton(0, dut);
++        $display("[%0t] design assertions on", $realtime);
++      end
 +      begin
 +        #(core_fall);
 +        rst_n = 0;
@@ -614,7 +633,7 @@ diff -ruN a/tb/evenlode_rvd_tb.sv b/tb/evenlode_rvd_tb.sv
    // main
    initial begin
      $timeformat(-9, 3, " ns", 12);
-@@ -2484,7 +2948,7 @@
+@@ -2484,7 +2966,7 @@
        end
        "reset_alone", "reset_together", "reset_domains":
          sink.stall_percent = 15;
@@ -623,7 +642,7 @@ diff -ruN a/tb/evenlode_rvd_tb.sv b/tb/evenlode_rvd_tb.sv
        default:
          stop_fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -2502,6 +2966,8 @@
+@@ -2502,6 +2984,8 @@
        test_dropped_saturation();
      else if (test_name == "empty_saturation")
        test_empty_saturation();
@@ -632,7 +651,7 @@ diff -ruN a/tb/evenlode_rvd_tb.sv b/tb/evenlode_rvd_tb.sv
      else begin
        load_case(test_name);
        index_frames();
-@@ -2515,10 +2981,16 @@
+@@ -2515,10 +2999,16 @@
            test_dropped_saturation();
          end
          "geometry": test_play_with_ring_traffic(8);

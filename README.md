@@ -223,7 +223,9 @@ pin check `make check-pins`, `make negative-pins`), the own checks (`make order-
 hand-off views and pictures, review rows C1 to C5, CI with release 1.5 alone (1,134 s for `.ci/run`
 in a clean clone of commit faddf62 with an empty HOME, beside a sign-off run, which rebuilt the
 R35 DEF), its recorded sign-off (R36) and its sign-off under the release bars from a clean
-checkout (R37, tag `v1.5`).
+checkout (R37, tag `v1.5`). After the tag, tests only: the three-lane test also in the
+simulator's Verilator form (`make order-lanes3-verilated`), and the power-up runs with the
+design's assertions on once both domains are in reset; the RTL and the layout are unchanged.
 
 Open, and listed:
 
@@ -234,8 +236,6 @@ Open, and listed:
   refuses the second top's cross-hierarchy `defparam`, so it has not run there (C4).
 - The frozen check of sign-off needs a start database with cells, so 1.5's pins are held by the
   own pin check against the committed pin file instead (C5).
-- The power-up test leaves the design's own assertions out, since they fire on the random start
-  state before the first reset.
 - The flow's tree-stage and global-route figures of tree power are the tool's estimate with
   default activity, 1.4 to 1.7 times the workload's; only sign-off's power check prices the tree
   on the workload (R19 and R30).
