@@ -604,7 +604,9 @@ C1 is serious, the others minor.
        1.4 database for it.
      - An own check compares outline, pin shapes and order with the committed 1.4 pin file.
      - ``make check-pins``, ``make negative-pins``
-     - Passed on R32 (340 pins).
+     - Passed on R32 and R37 (340 pins). A frozen run with the committed pin file as its start
+       (keeping pins, pin order and outline), tried again on R35's layout with sign-off 1.6d,
+       still stopped with "start.v holds no cell".
 
 Sources
 -------

@@ -234,8 +234,9 @@ Open, and listed:
   inserted, when a commit point of the 1.5 test was taken (review row C3); the three-lane top runs
   in the simulator and in its Verilator form (`make order-lanes3-verilated`), but Verilator itself
   refuses the second top's cross-hierarchy `defparam`, so it has not run there (C4).
-- The frozen check of sign-off needs a start database with cells, so 1.5's pins are held by the
-  own pin check against the committed pin file instead (C5).
+- The frozen check of sign-off needs a start database with cells (tried again with the pin file
+  as its start on R35's layout: "start.v holds no cell"), so 1.5's pins are held by the own pin
+  check against the committed pin file instead (C5).
 - The flow's tree-stage and global-route figures of tree power are the tool's estimate with
   default activity, 1.4 to 1.7 times the workload's; only sign-off's power check prices the tree
   on the workload (R19 and R30).
