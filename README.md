@@ -220,9 +220,8 @@ pictures, review rows P1 to P8, and its sign-off (R30, R31). For release 1.5: th
 specification of the commit order and the first snapshot, the RTL and test patches with their
 negative runs, the level built from its own source with the 1.4 pins from a committed file (the
 pin check `make check-pins`, `make negative-pins`), the own checks (`make order-own-checks`), the
-hand-off views and pictures, review rows C1 to C5, CI with release 1.5 alone (1,134 s for `.ci/run`
-in a clean clone of commit faddf62 with an empty HOME, beside a sign-off run, which rebuilt the
-R35 DEF), its recorded sign-off (R36) and its sign-off under the release bars from a clean
+hand-off views and pictures, review rows C1 to C5, CI with release 1.5 alone (930 s for `.ci/run`
+in a clean clone of commit 9bde47c with an empty HOME, which rebuilt the R35 DEF), its recorded sign-off (R36) and its sign-off under the release bars from a clean
 checkout (R37, tag `v1.5`). After the tag, tests only: the three-lane test also in the
 simulator's Verilator form (`make order-lanes3-verilated`), and the power-up runs with the
 design's assertions on once both domains are in reset; the RTL and the layout are unchanged.
